@@ -334,11 +334,13 @@ Resets
 ~~~~~~
 
 Both resets are synchronous and active low. The top registers ``rst_n``
-twice and fans the second stage out to its own logic and to each tile's
-``rst_n`` pin. Each tile registers it once more, so all tiles leave reset in
-the same cycle. The net from the top's second stage to the tiles spans the
-whole outline (about 750 um) and gets a full cycle, buffered in the centre
-channel. ``cfg_rst_n`` is registered twice in the cfg_clk domain.
+twice. The second stage drives the top's own logic, and eight copies of it
+(``g_column_reset``), one for each tile column, drive the tiles' ``rst_n``
+pins. Each copy is placed in the centre channel under its column's two reset
+pins, so the long run from the west end lies before the copy, not after it.
+Every copy samples the first stage on the same edge as the top's own second
+stage, and each tile registers its ``rst_n`` once more, so all tiles leave
+reset in the same cycle. ``cfg_rst_n`` is registered twice in the cfg_clk domain.
 
 Every valid, ready, request and ack output is forced low in any cycle in
 which the logic behind it has its reset stage asserted, so no transfer

@@ -8,7 +8,7 @@ if {[info exists ::env(MACRO_LIB_SS)]} {
   read_liberty -corner slow $::env(MACRO_LIB_SS)
   read_liberty -corner fast $::env(MACRO_LIB_FF)
 }
-read_db $stage_dir/6_route.odb
+read_db $stage_dir/6_eco.odb
 
 set failures {}
 

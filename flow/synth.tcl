@@ -80,6 +80,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# KEPT REGISTERS
+# A register whose signal is marked keep stays a register of its own. Copies
+# of one register that are placed apart would otherwise be merged into one.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+$dff[Q]} a:keep %d
+
 # GENERIC SYNTHESIS
 # The stock adder map (FAx1, HAxp5) and the fine ABC pass are left out, since
 # mapping the plain gates for delay gives faster adder trees on ASAP7.

@@ -7,10 +7,11 @@ export TILE_CLOCK_FLAVOUR := SL
 export TILE_SETUP_MARGIN  := 10
 export TILE_HOLD_MARGIN   := 5
 
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-eco tile-final
 
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
+tile-eco: $(TILE_DIR)/6_eco.odb
 tile-final: $(TILE_DIR)/6_final.gds
 
 # CLOCK TREE AND TIMING REPAIR
@@ -45,9 +46,24 @@ $(TILE_DIR)/6_route.stamp: FORCE | $(TILE_DIR)/5_cts.odb
 $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.stamp
 	$(TILE_STAGE_ENV) FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_route.log flow/route.tcl
 
+# REPAIR ON EXTRACTED PARASITICS
+# Sign-off read 38 scan enable pins up to 349 ps against the 320 ps limit after
+# a route whose repair had met the limit on global route parasitics, so the
+# repair on the extracted route aims 15% under each limit.
+export TILE_ECO_SLEW_MARGIN := 15
+# The repair runs beside the top's route, so it takes fewer threads.
+TILE_ECO_THREADS := 4
+
+$(TILE_DIR)/6_eco.stamp: FORCE | $(TILE_DIR)/6_route.odb
+	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))
+
+$(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.stamp
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) FLOW_CORNERS="slow fast" \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_eco.log flow/eco.tcl
+
 # FILL, FINAL DATABASE AND GDS
-$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_route.odb
-	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl flow/tile_back.mk,)
+$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_eco.odb
+	$(call tile_stamp,$(TILE_DIR)/6_eco.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl flow/tile_back.mk,)
 
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp
 	$(TILE_STAGE_ENV) FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl

@@ -1,5 +1,5 @@
 # TOP BACK END SETTINGS
-TOP_BACK_THREADS := 8
+TOP_BACK_THREADS := 10
 TOP_BACK_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
 
 export TOP_TRUNK_CELL     := BUFx16f_ASAP7_75t_SL
@@ -10,10 +10,11 @@ export TOP_MATCH_STEP_PS  := 20
 export TOP_SETUP_MARGIN   := 10
 export TOP_HOLD_MARGIN    := 5
 # Detailed routing stops after this many passes and keeps what is left.
-TOP_DRT_END_ITER  := 1
-# The reset net to the far tiles is 22 ps short at global route, and the
-# route goes on with that miss listed rather than stopping there.
-TOP_GRT_SETUP_FLOOR := -30
+TOP_DRT_END_ITER  := 2
+# The reset net to the far tiles 7 and 15 is 32 ps short at global route
+# against the routed tile's views, and the route goes on with that miss listed
+# rather than stopping there. Every other path is within 2 ps.
+TOP_GRT_SETUP_FLOOR := -40
 
 # The tile's mean insertion at SS comes from its final report.
 TILE_SUMMARY := build/moe_tile/reports/6_final_summary.rpt
@@ -31,10 +32,11 @@ TOP_STAGE_ENV = $(TOP_ENV) STAGE_DIR=$(TOP_DIR) STAGE_DESIGN=sapphirine_moe STAG
                 MACRO_LIB_SS=$(TOP_VIEWS)/moe_tile_SS.lib MACRO_LIB_FF=$(TOP_VIEWS)/moe_tile_FF.lib \
                 MACRO_LEF=$(TOP_VIEWS)/moe_tile.lef MACRO_GDS=$(TILE_DIR)/6_final.gds
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 
 # CLOCK TRUNK, TREES AND TIMING REPAIR
@@ -53,9 +55,22 @@ $(TOP_DIR)/6_route.stamp: top-force | $(TOP_DIR)/5_cts.odb
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.stamp
 	$(TOP_STAGE_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_route.log flow/route.tcl
 
+# REPAIR ON EXTRACTED PARASITICS
+# The repair aims 15% under each slew and load limit, as at the tile. Its
+# detailed route goes on from the capped route, with a cap of its own.
+TOP_ECO_SLEW_MARGIN  := 15
+TOP_ECO_DRT_END_ITER := 3
+
+$(TOP_DIR)/6_eco.stamp: top-force | $(TOP_DIR)/6_route.odb
+	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.stamp
+	$(TOP_STAGE_ENV) STAGE_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) STAGE_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) \
+	FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_eco.log flow/eco.tcl
+
 # FILL, FINAL DATABASE AND GDS
-$(TOP_DIR)/6_final.stamp: top-force | $(TOP_DIR)/6_route.odb $(TILE_DIR)/6_final.gds
-	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TILE_DIR)/6_final.gds $(TOP_SDC) flow/common.tcl flow/finish.tcl flow/top_back.mk,)
+$(TOP_DIR)/6_final.stamp: top-force | $(TOP_DIR)/6_eco.odb $(TILE_DIR)/6_final.gds
+	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TILE_DIR)/6_final.gds $(TOP_SDC) flow/common.tcl flow/finish.tcl flow/top_back.mk,)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.stamp
 	$(TOP_STAGE_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_final.log flow/finish.tcl

@@ -55,8 +55,8 @@ set tile_height [$tile_master getHeight]
 # The tile pins on M4 and M6 (east, west) and M5 (north) each sit on one
 # track residue of the tile. The top tracks are offset to match the north
 # row, and the centre channel is chosen so that most pins of the mirrored
-# south row land on the same tracks. On the row grid only its M4 pins can,
-# because a mirrored M6 pin always sits half an M6 pitch off.
+# south row land on the same tracks. On the row grid only its M4 pins can, so
+# the south half has M6 tracks of its own (see TRACKS).
 set pitch [dict create M4 48 M5 48 M6 64]
 set residues [dict create]
 foreach mterm [$tile_master getMTerms] {
@@ -146,6 +146,26 @@ foreach layer {M4 M5 M6} { odb::dbTrackGrid_destroy [$block findTrackGrid [$tech
 make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [um $offset_m4] -y_pitch 0.048
 make_tracks M5 -x_offset [um $offset_m5] -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [um $offset_m6] -y_pitch 0.064
+
+# A mirrored tile's M6 pins stay off the north row's M6 tracks for any centre
+# channel, and the router then reached each of them off the grid. The south
+# half gets M6 tracks of its own offset, and the two patterns meet in the
+# centre channel at least one pitch apart.
+set offset_m6_south [expr {($south_y + $tile_height - [most_common [dict get $residues M6]]) % 64}]
+if {$offset_m6_south != $offset_m6} {
+  set m6 [$tech findLayer M6]
+  set columns [[$block findTrackGrid $m6] getGridX]
+  odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+  set grid [odb::dbTrackGrid_create $block $m6]
+  $grid addGridPatternX [lindex $columns 0] [llength $columns] 48
+  set split [expr {$south_y + $tile_height + $centre_channel / 2}]
+  set north_first [expr {$split + ($offset_m6 - $split) % 64}]
+  set north_count [expr {($die_height - 32 - $north_first) / 64 + 1}]
+  set south_last [expr {$north_first - 64 - ($north_first - 64 - $offset_m6_south) % 64}]
+  set south_first [expr {$offset_m6_south < 32 ? $offset_m6_south + 64 : $offset_m6_south}]
+  $grid addGridPatternY $south_first [expr {($south_last - $south_first) / 64 + 1}] 64
+  $grid addGridPatternY $north_first $north_count 64
+}
 
 # TILE PLACEMENT
 # Tiles 0-7 form the north row (R0) and 8-15 the south row (MX), so every
@@ -271,7 +291,7 @@ puts $report "tile           [um $tile_width] x [um $tile_height] um, pitch [um 
 puts $report "column         [um $column_width] um for [format %.0f [expr {$cell_area / 1e6}]] um2 of cells at $::env(TOP_COLUMN_UTIL)"
 puts $report "channels       tiles [um $tile_channel] um, column [um [expr {$first_x - $column_width}]] um, centre [um $centre_channel] um"
 puts $report "edge strips    [um $strip] um north and south with 11 rows each, east [um $east_strip] um after [um $east_gap] um"
-puts $report "tracks         M4 y [um $offset_m4], M5 x [um $offset_m5], M6 y [um $offset_m6]"
+puts $report "tracks         M4 y [um $offset_m4], M5 x [um $offset_m5], M6 y [um $offset_m6] north and [um $offset_m6_south] south"
 puts $report "south row      [lindex $best 0] east-west pins on the north row's tracks"
 puts $report "pins           [llength $west_pins] west, $weight_pins north and south"
 puts $report "rows           [llength [$block getRows]]"

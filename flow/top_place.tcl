@@ -87,6 +87,35 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# COLUMN RESET REGISTERS
+# Each tile column's copy of the reset stage goes to the centre channel under
+# its two tiles' rst_n pins. The placer alone leaves them anywhere on the
+# line from the column, which gives back the long last stage.
+set reset_copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_column_reset\[(\d+)\]\.column_reset_n_reg$} [string map {\\ {}} [$inst getName]] -> column]} {
+    continue
+  }
+  set north [$block findInst "g_tile\\\[$column\\\].u_tile"]
+  set south [$block findInst "g_tile\\\[[expr {$column + 8}]\\\].u_tile"]
+  set pin [[$north findITerm rst_n] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([[$north getBBox] yMin] + [[$south getBBox] yMax]) / 2}]
+  $inst setLocation $x $y
+  incr reset_copies
+
+  # The scan flop has only QN, so an inverter follows it. It goes along.
+  foreach load [[[$inst findITerm QN] getNet] getITerms] {
+    set cell [$load getInst]
+    if {$cell ne $inst && [$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      $cell setLocation $x $y
+    }
+  }
+}
+if {$reset_copies != 8} {
+  lappend failures "$reset_copies column reset registers found, expected 8"
+}
+
 # REPAIR
 # The tile views set no slew limit on their pins, so the nets that run along
 # the tile rows (reset, ties, chain heads) would keep one driver over

@@ -76,6 +76,21 @@ module sapphirine_moe
     core_reset_n       <= core_reset_early_n;
   end
 
+  // The second stage is repeated for each tile column, so that each copy can be
+  // placed beside its column's reset pins. From one register at the west end
+  // the far tiles missed setup. All copies switch on the same edge.
+  localparam int COLUMNS = NUM_TILES / 2;
+
+  logic [COLUMNS-1:0] tile_reset_n;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_reset
+    (* keep *) logic column_reset_n;
+
+    always_ff @(posedge clk) column_reset_n <= core_reset_early_n;
+
+    assign tile_reset_n[c] = column_reset_n;
+  end
+
   always_ff @(posedge cfg_clk) begin
     cfg_reset_early_n <= cfg_rst_n;
     cfg_reset_n       <= cfg_reset_early_n;
@@ -378,7 +393,7 @@ module sapphirine_moe
 
     moe_tile #(.ROWS(ROWS)) u_tile (
       .clk             (clk),
-      .rst_n           (core_reset_n),
+      .rst_n           (tile_reset_n[t % COLUMNS]),
       .scan_en         (scan_en),
       .scan_in         (tile_scan_in[t]),
       .scan_out        (tile_scan_out[t]),

@@ -1,0 +1,202 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count $::env(STAGE_THREADS)
+set stage_dir $::env(STAGE_DIR)
+set reports  $stage_dir/reports
+file mkdir $reports
+if {[info exists ::env(MACRO_LIB_SS)]} {
+  read_liberty -corner slow $::env(MACRO_LIB_SS)
+  read_liberty -corner fast $::env(MACRO_LIB_FF)
+}
+read_db $stage_dir/6_route.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(STAGE_SIGNAL_LAYERS) -clock $::env(STAGE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(STAGE_ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc slack_ps {side} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+}
+
+# EXTRACTION
+# The routed database is extracted as finish will extract it, and the SDC is
+# read between the two reads so that the port loads are annotated.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/6_eco_input.spef
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/6_eco_input.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+unset_case_analysis [get_ports scan_en]
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/6_eco_input.spef
+}
+set setup_before [slack_ps max]
+set hold_before  [slack_ps min]
+set slew_before  [sta::max_slew_violation_count]
+
+# ROW ORIENTATION
+# A cell that is flipped upside down against its row has its rails on the
+# opposite supply. It is turned in place. A cell mirrored left to right, such
+# as a row's east end cap, keeps its rails and stays as it is.
+set dbu [$block getDbUnitsPerMicron]
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set turned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orient $y]} { continue }
+  set orient [dict get $row_orient $y]
+  set upright [expr {[$inst getOrient] in {R0 MY} ? "R0" : "MX"}]
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
+    error "[$inst getName] is placed [$inst getOrient] in a row of $orient"
+  }
+  if {$upright ne $orient} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setPlacementStatus $status
+    lappend turned $inst
+    puts "turned [$inst getName] to $orient"
+  }
+}
+
+# REPAIR ON EXTRACTED PARASITICS
+global_route -start_incremental
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_design -slew_margin $::env(STAGE_ECO_SLEW_MARGIN) -cap_margin $::env(STAGE_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(STAGE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(STAGE_HOLD_MARGIN)
+
+# Only new and resized cells may move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# NETS TO ROUTE AGAIN
+# Every net on a new, resized, moved or turned cell loses its wires.
+set changed $turned
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+proc unroute_cells {cells} {
+  set nets [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+set rerouted [unroute_cells $changed]
+puts "eco: [llength $changed] cells changed, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# DETAILED ROUTE
+# The router can stop on a pin that has lost its access points to a new
+# neighbour (DRT-1231). That cell's nets lose their wires and the route runs
+# again, at most five times.
+set iteration_args {}
+if {[info exists ::env(STAGE_ECO_DRT_END_ITER)] && $::env(STAGE_ECO_DRT_END_ITER) ne ""} {
+  set iteration_args [list -droute_end_iter $::env(STAGE_ECO_DRT_END_ITER)]
+}
+set failures {}
+set drt_start [clock seconds]
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args} message]} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name: $message"
+  }
+  set count [unroute_cells [list [$iterm getInst]]]
+  puts "eco: $pin_name has no access point, $count nets of its cell routed again"
+  if {$attempt == 5} {
+    error "detailed route stopped five times on pins without access"
+  }
+}
+set drt_minutes [expr {([clock seconds] - $drt_start) / 60.0}]
+global_connect
+
+# ROUTE CHECKS
+set markers 0
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set file [open $reports/6_eco_drc.rpt r]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.rpt]
+if {![design_is_routed]} {
+  lappend failures "some nets are not routed"
+}
+# With capped passes the violations that are left go on to sign-off.
+if {$markers && $iteration_args eq ""} {
+  lappend failures "$markers router violations, see $reports/6_eco_drc.rpt"
+}
+
+set file [open $reports/6_eco_summary.rpt w]
+puts $file "cells_turned [llength $turned]"
+puts $file "cells_changed [llength $changed]"
+puts $file "nets_rerouted $rerouted"
+puts $file [format "setup_before_ps %.1f" $setup_before]
+puts $file [format "hold_before_ps %.1f" $hold_before]
+puts $file "slew_violations_before $slew_before"
+puts $file "router_violations $markers"
+puts $file "antenna_nets $antenna_nets"
+puts $file [format "minutes %.1f" $drt_minutes]
+close $file
+puts [exec cat $reports/6_eco_summary.rpt]
+
+if {[llength $failures]} {
+  write_db $stage_dir/6_eco.failed.odb
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  error "eco checks failed"
+}
+write_db $stage_dir/6_eco.odb
