@@ -21,12 +21,9 @@ proc slack_ps {side} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 }
 
-# EXTRACTION
-# The routed database is extracted as finish will extract it, and the SDC is
-# read between the two reads so that the port loads are annotated.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stage_dir/6_eco_input.spef
+# PARASITICS
+# The routed database was extracted by extract.tcl, as finish will extract it.
+# The SDC is read between two reads of the SPEF so that port loads are annotated.
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/6_eco_input.spef
 }
@@ -96,13 +93,51 @@ foreach inst $locked {
 global_connect
 
 # NETS TO ROUTE AGAIN
-# Every net on a new, resized, moved or turned cell loses its wires.
+# Every net on a new, resized, moved or turned cell loses its wires, and so
+# does every net on a cell near one. With only the changed cells unrouted,
+# the router stopped on the D pin of an untouched neighbour that had lost its
+# access points (DRT-1231).
 set changed $turned
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend changed $inst
   }
+}
+
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx $by" $inst
+    }
+  }
+}
+proc cells_near {cells radius} {
+  global bin bins
+  set found [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $radius}]
+    set y0 [expr {[$box yMin] - $radius}]
+    set x1 [expr {[$box xMax] + $radius}]
+    set y1 [expr {[$box yMax] + $radius}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx $by"]} { continue }
+        foreach other [dict get $bins "$bx $by"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMin] <= $x1 && [$other_box xMax] >= $x0 && [$other_box yMin] <= $y1 && [$other_box yMax] >= $y0} {
+            dict set found [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
 }
 proc unroute_cells {cells} {
   set nets [dict create]
@@ -122,39 +157,32 @@ proc unroute_cells {cells} {
   }
   return [dict size $nets]
 }
-set rerouted [unroute_cells $changed]
-puts "eco: [llength $changed] cells changed, $rerouted nets routed again"
+set radius [expr {2 * $dbu}]
+set neighbours [cells_near $changed $radius]
+set rerouted [unroute_cells $neighbours]
+puts "eco: [llength $changed] cells changed, [llength $neighbours] cells with their neighbours, $rerouted nets routed again"
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
-# The router can stop on a pin that has lost its access points to a new
-# neighbour (DRT-1231). That cell's nets lose their wires and the route runs
-# again, at most five times.
+# The router's error names no pin, so a DRT-1231 widens the neighbourhood
+# fourfold and the route runs again, at most three times.
 set iteration_args {}
 if {[info exists ::env(STAGE_ECO_DRT_END_ITER)] && $::env(STAGE_ECO_DRT_END_ITER) ne ""} {
   set iteration_args [list -droute_end_iter $::env(STAGE_ECO_DRT_END_ITER)]
 }
 set failures {}
 set drt_start [clock seconds]
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args} message]} {
     break
   }
-  if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {![string match *DRT-1231* $message] || $attempt == 3} {
     error $message
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-  }
-  if {$iterm eq "NULL"} {
-    error "no pin $pin_name: $message"
-  }
-  set count [unroute_cells [list [$iterm getInst]]]
-  puts "eco: $pin_name has no access point, $count nets of its cell routed again"
-  if {$attempt == 5} {
-    error "detailed route stopped five times on pins without access"
-  }
+  set radius [expr {4 * $radius}]
+  set neighbours [cells_near $changed $radius]
+  set count [unroute_cells $neighbours]
+  puts "eco: a pin lost its access points, [llength $neighbours] cells within [expr {$radius / $dbu}] um, $count nets routed again"
 }
 set drt_minutes [expr {([clock seconds] - $drt_start) / 60.0}]
 global_connect
@@ -183,6 +211,7 @@ set file [open $reports/6_eco_summary.rpt w]
 puts $file "cells_turned [llength $turned]"
 puts $file "cells_changed [llength $changed]"
 puts $file "nets_rerouted $rerouted"
+puts $file "unroute_radius_um [expr {$radius / $dbu}]"
 puts $file [format "setup_before_ps %.1f" $setup_before]
 puts $file [format "hold_before_ps %.1f" $hold_before]
 puts $file "slew_violations_before $slew_before"

@@ -36,7 +36,7 @@ proc scan_swap {} {
 # Follows the CLK net up through clock gates and buffers to the port.
 proc scan_clock_root {flop} {
   set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
         return [$bterm getName]

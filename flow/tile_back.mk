@@ -52,12 +52,14 @@ $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.stamp
 # repair on the extracted route aims 15% under each limit.
 export TILE_ECO_SLEW_MARGIN := 15
 # The repair runs beside the top's route, so it takes fewer threads.
-TILE_ECO_THREADS := 4
+TILE_ECO_THREADS := 5
 
 $(TILE_DIR)/6_eco.stamp: FORCE | $(TILE_DIR)/6_route.odb
-	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))
+	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))
 
 $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.stamp
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_eco_extract.log flow/extract.tcl
 	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) FLOW_CORNERS="slow fast" \
 	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_eco.log flow/eco.tcl
 

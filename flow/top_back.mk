@@ -9,8 +9,9 @@ export TOP_MATCH_CELL     := BUFx4_ASAP7_75t_SL
 export TOP_MATCH_STEP_PS  := 20
 export TOP_SETUP_MARGIN   := 10
 export TOP_HOLD_MARGIN    := 5
-# Detailed routing stops after this many passes and keeps what is left.
-TOP_DRT_END_ITER  := 2
+# Detailed routing stops after its first pass, and the repair stage goes on
+# from there with two more, since each of its own passes walks the whole die.
+TOP_DRT_END_ITER  := 1
 # The reset net to the far tiles 7 and 15 is 32 ps short at global route
 # against the routed tile's views, and the route goes on with that miss listed
 # rather than stopping there. Every other path is within 2 ps.
@@ -59,12 +60,13 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.stamp
 # The repair aims 15% under each slew and load limit, as at the tile. Its
 # detailed route goes on from the capped route, with a cap of its own.
 TOP_ECO_SLEW_MARGIN  := 15
-TOP_ECO_DRT_END_ITER := 3
+TOP_ECO_DRT_END_ITER := 2
 
 $(TOP_DIR)/6_eco.stamp: top-force | $(TOP_DIR)/6_route.odb
-	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.stamp
+	$(TOP_STAGE_ENV) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_eco_extract.log flow/extract.tcl
 	$(TOP_STAGE_ENV) STAGE_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) STAGE_ECO_DRT_END_ITER=$(TOP_ECO_DRT_END_ITER) \
 	FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_eco.log flow/eco.tcl
 

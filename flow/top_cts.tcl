@@ -156,6 +156,33 @@ foreach iterm $column_sinks {
 [$block findInst clk_column_root] setLocation [expr {$entry_x + 2 * $trunk_width}] $trunk_y
 [$block findInst clk_column_root] setPlacementStatus PLACED
 
+# RESET COPY BRANCH
+# The column reset copies stand in the centre channel, up to 730 um east of
+# the column. On the column's tree they held every column flop back to the
+# farthest copy (619 ps before matching, against 314 ps without them), so
+# they get a tree of their own. Its root sits beside the column's and moves
+# behind the same delay buffers.
+set reset_root [odb::dbInst_create $block [$db findMaster $::env(TOP_TRUNK_CELL)] clk_reset_root]
+set reset_net [odb::dbNet_create $block clk_column_reset]
+$reset_net setSigType CLOCK
+[$reset_root findITerm A] connect $entry_net
+[$reset_root findITerm Y] connect $reset_net
+set reset_sinks {}
+foreach iterm [$column_net getITerms] {
+  if {[string match g_column_reset* [string map {\\ {}} [[$iterm getInst] getName]]]} {
+    lappend reset_sinks $iterm
+  }
+}
+foreach iterm $reset_sinks {
+  $iterm disconnect
+  $iterm connect $reset_net
+}
+if {[llength $reset_sinks] != 8} { error "found [llength $reset_sinks] column reset registers on clk, expected 8" }
+# Left PLACED, the root was moved by the tree builder to the copies' centre,
+# 450 um east, and the column's last delay buffer then drove that wire too.
+$reset_root setLocation [expr {$entry_x + 4 * $trunk_width}] $trunk_y
+$reset_root setPlacementStatus FIRM
+
 # TRUNK RULE
 # Trunk nets are routed at double width and spacing.
 set tech [ord::get_db_tech]
@@ -173,7 +200,7 @@ foreach net $trunk_nets {
 
 # COLUMN AND CONFIGURATION TREES
 # Only the listed nets get a tree, so every gated net of both clocks is named.
-set tree_nets [list clk_column [[[$block findBTerm cfg_clk] getNet] getName]]
+set tree_nets [list clk_column clk_column_reset [[[$block findBTerm cfg_clk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]

@@ -65,7 +65,8 @@ estimate_parasitics -placement
 # DELAY MATCHING
 # The column's flops should see the clock when the tiles' flops do: at the
 # tile pin plus the tile's own mean insertion. Buffers go in front of the
-# branch buffer until the column's mean arrival is within half a buffer of that.
+# branch buffers of the column and of the reset copies until the column's mean
+# arrival is within half a buffer of that.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -92,6 +93,15 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
   }
 }
 set tile_latency $::env(TILE_INSERTION_PS)
+
+# Repair may have buffered the entry net between the two branch roots, so the
+# reset copies' root is joined to the column root's net before matching.
+set column_root_net [[[$block findInst clk_column_root] findITerm A] getNet]
+set reset_root_pin [[$block findInst clk_reset_root] findITerm A]
+if {[$reset_root_pin getNet] ne $column_root_net} {
+  $reset_root_pin disconnect
+  $reset_root_pin connect $column_root_net
+}
 set matching {}
 for {set step 0} {$step < 40} {incr step} {
   estimate_parasitics -placement
@@ -100,7 +110,7 @@ for {set step 0} {$step < 40} {incr step} {
   lappend matching [format "step %d: tile flops %.1f ps, column flops %.1f ps" $step $target $column]
   if {$target - $column < $::env(TOP_MATCH_STEP_PS) / 2} break
   insert_buffer -buffer_cell $::env(TOP_MATCH_CELL) -net [[[[$block findInst clk_column_root] findITerm A] getNet] getName] \
-    -load_pins [get_pins clk_column_root/A] -location [list [um $entry_x] [um $trunk_y]] \
+    -load_pins [get_pins {clk_column_root/A clk_reset_root/A}] -location [list [um $entry_x] [um $trunk_y]] \
     -buffer_name clk_column_delay_$step
 }
 foreach line $matching { puts $line }
