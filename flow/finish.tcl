@@ -8,7 +8,9 @@ if {[info exists ::env(MACRO_LIB_SS)]} {
   read_liberty -corner slow $::env(MACRO_LIB_SS)
   read_liberty -corner fast $::env(MACRO_LIB_FF)
 }
-read_db $stage_dir/6_eco.odb
+# Finish reads the repair stage's database, or another one that is named.
+set finish_input [expr {[info exists ::env(STAGE_FINISH_DB)] ? $::env(STAGE_FINISH_DB) : "6_eco.odb"}]
+read_db $stage_dir/$finish_input
 
 set failures {}
 

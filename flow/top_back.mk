@@ -10,7 +10,8 @@ export TOP_MATCH_STEP_PS  := 20
 export TOP_SETUP_MARGIN   := 10
 export TOP_HOLD_MARGIN    := 5
 # Detailed routing stops after its first pass, and the repair stage goes on
-# from there with two more, since each of its own passes walks the whole die.
+# from there with one more, since each of its own passes walks the whole die
+# (about 50 minutes at 10 threads).
 TOP_DRT_END_ITER  := 1
 # The reset net to the far tiles 7 and 15 is 32 ps short at global route
 # against the routed tile's views, and the route goes on with that miss listed
@@ -60,7 +61,7 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.stamp
 # The repair aims 15% under each slew and load limit, as at the tile. Its
 # detailed route goes on from the capped route, with a cap of its own.
 TOP_ECO_SLEW_MARGIN  := 15
-TOP_ECO_DRT_END_ITER := 2
+TOP_ECO_DRT_END_ITER := 1
 
 $(TOP_DIR)/6_eco.stamp: top-force | $(TOP_DIR)/6_route.odb
 	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))

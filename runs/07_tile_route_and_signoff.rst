@@ -107,9 +107,10 @@ Project checks on the routed tile
 ECO
 ---
 
-``flow/eco/tile_eco.tcl`` turns the root buffer to its row's orientation
+A first ECO script (since replaced by the repair stage of runs/09) turned the root buffer to its row's orientation
 and runs ``repair_design`` and ``repair_timing -setup`` on the extracted
 parasitics, then routes the touched nets again (23 cells, 46 nets). Its
 repair saw only 2 slew misses where sign-off reports 38. The run was stopped
 at 20% of its detailed route to land the session, so the ECO has no result
-yet and is not a make stage.
+yet. Its repair_design reports 2 slew misses because it counts nets, each
+of which drives many of the 38 pins that sign-off lists.

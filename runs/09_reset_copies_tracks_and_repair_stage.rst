@@ -1,0 +1,136 @@
+Reset copies, south-row tracks and the repair stage
+===================================================
+
+Three faults found in the runs of runs/07 and runs/08 were fixed before the
+top was routed: the reset net to the far tiles, the M6 tracks of the mirrored
+tiles, and the tile's misses at sign-off. Commits f0e2df0 onwards.
+
+Reset to the far tiles
+----------------------
+
+With views from the routed tile, the reset path from ``core_reset_n_reg`` to
+``rst_n`` of tiles 7 and 15 was 32.3 ps short at global route, and the
+route stopped at its floor of -30 ps. The register stood in the column and
+its net ran about 750 um through 14 repeaters (660 ps).
+
+The second reset stage is now repeated once per tile column
+(``g_column_reset``, eight registers marked keep, which synthesis keeps apart
+because ``flow/synth.tcl`` gives the kept signals' registers the keep
+attribute). Each copy samples the same first stage on the same edge, so the
+reset timing seen at every port is unchanged. The top bench (16 runs) and
+coverage pass on the change. The tile's netlist came out byte for byte the
+same after the synthesis script changed.
+
+``flow/top_place.tcl`` moves each copy, and the inverter behind its QN, into
+the centre channel under its column's two ``rst_n`` pins. The first try moved
+only the flop. Its inverter stayed where global placement had put it, 600 um
+away, and the path went out and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - worst setup (ps)
+     - worst to tile pins (ps)
+   * - one reset register (runs/03 floorplan, routed tile views)
+     - -32.3 at global route
+     - -32.3
+   * - copies, inverter left behind
+     - -80.6
+     - -80.6
+   * - copies with their inverters
+     - -2.6
+     - +138.8
+
+On the column's clock tree the copies held every column flop back to the
+farthest copy: the column's flops arrived at 618.9 ps before delay matching,
+against 314.4 ps without the copies, and one matching buffer then jumped them
+to 1,018.6 ps (setup -224.8 ps, hold -210.5 ps). The copies now have a tree
+of their own (``clk_column_reset``), whose root stands beside the column's
+and moves behind the same delay buffers.
+
+M6 tracks of the south row
+--------------------------
+
+The first top route printed DRT-0418 ("has no pins on routing grid") for all
+496 M6 pins of each mirrored tile. The tile's M6 pins sit at one residue of
+the 64 nm pitch, and a mirrored tile puts them at another. The floorplan's
+search over the centre channel can align the M4 pins of both rows, and it
+can be shown that no channel height aligns M4 and M6 together (the two
+conditions differ modulo 16 nm).
+
+The top now has two M6 track patterns: the north row's offset above the
+middle of the centre channel, and the south row's below it, at least one
+pitch apart where they meet. After the change, none of the 7,936 M6 tile pins
+is off a track. A trial detailed route of the database of runs/08 with the
+split tracks (6 threads, stopped at 20% of its first pass) against the first
+route (10 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - 10%
+     - 20%
+   * - one M6 pattern
+     - 14,403 violations
+     - 18,551
+   * - south-row pattern
+     - 6,051
+     - 6,083
+
+Repair stage on the extracted route
+-----------------------------------
+
+``flow/eco.tcl`` is a stage between route and finish at both levels
+(``6_eco.odb``). It reads the routed database with parasitics that
+``flow/extract.tcl`` wrote in a session of its own, turns any cell that is
+upside down against its row, runs repair_design aiming 15% under each slew
+and load limit, repair_timing for setup and hold, legalizes only new and
+resized cells, and routes the touched nets again. A pin that loses its access
+points (DRT-1231) has its cell's nets unrouted, and the route runs again.
+
+Two faults were found while it was written:
+
+- The first orientation test compared names and turned 335 cells: the root
+  buffer and the east end caps of 334 rows, which are mirrored left to right
+  and keep their rails. Only a cell that is upside down is turned now.
+- Extraction in the same session dropped the router's patches, and the
+  router then found 511,268 violations at 30% of its first pass. Extraction
+  now runs in its own session.
+
+Top tree and route
+------------------
+
+The top was rebuilt from synthesis (44,517 cells of its own) with 10 threads
+for the tree and route, against views from the routed tile of runs/07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - placement
+     - setup -2.6 ps (TNS -2.6 ps), worst to tile pins +138.8 ps, 50,322 cells, SLVT 17.9%
+   * - tree, delay matching
+     - column flops 374.1 ps before, 752.2 ps after 11 buffers, tile flops 749.3 ps
+   * - tree, after repair
+     - setup +2.9 ps, hold +3.8 ps, tile pins at 466.0 to 468.4 ps
+   * - global route
+     - overflow 0, setup -34.0 ps (TNS -1,499 ps), hold +4.6 ps, 14.1 minutes
+
+The reset paths to the tiles no longer appear among the misses. The worst
+paths at global route are the weight inputs to the tiles (``wgt_data`` to
+the tile pins, -34.0 ps). Their 400 ps budget is counted from the column's
+mean clock arrival, which the helper takes at a flop on a gated branch of
+the column (803.6 ps), while the tiles' flops see the clock at about
+749 ps. The reset copies' tree root had been moved by the tree builder to
+the copies' centre, 450 um east, so the column's last delay buffer drove that
+wire as well (232 ps of slew at the column root). The root is now fixed in
+place, which has not been run yet. The flow also times the chain's return
+from the east copies to the column at 1 GHz with ``scan_en`` free (-30.4 ps);
+sign-off times those links only in shift mode, at 10 ns.
+
+``-droute_end_iter 1`` runs two passes, 0 and 1, not one. The first pass ended
+with 26,526 violations (21,428 before its own repair step) after about an
+hour. The second was at 20% after 23 minutes when this record was written.
