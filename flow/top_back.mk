@@ -9,9 +9,9 @@ export TOP_MATCH_CELL     := BUFx4_ASAP7_75t_SL
 export TOP_MATCH_STEP_PS  := 20
 export TOP_SETUP_MARGIN   := 10
 export TOP_HOLD_MARGIN    := 5
-# Detailed routing stops after its first pass, and the repair stage goes on
-# from there with one more, since each of its own passes walks the whole die
-# (about 50 minutes at 10 threads).
+# Detailed routing stops after its passes 0 and 1 (-droute_end_iter 1 runs
+# both), and the repair stage goes on from there with two more. Each pass
+# walks the whole die, about an hour at 10 threads.
 TOP_DRT_END_ITER  := 1
 # The reset net to the far tiles 7 and 15 is 32 ps short at global route
 # against the routed tile's views, and the route goes on with that miss listed

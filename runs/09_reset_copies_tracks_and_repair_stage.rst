@@ -134,3 +134,40 @@ sign-off times those links only in shift mode, at 10 ns.
 ``-droute_end_iter 1`` runs two passes, 0 and 1, not one. The first pass ended
 with 26,526 violations (21,428 before its own repair step) after about an
 hour. The second was at 20% after 23 minutes when this record was written.
+
+Tile repair stage
+-----------------
+
+``make tile-eco`` at 5 threads on the routed tile of runs/07 (commit
+a0c289b): the root buffer was turned, repair_design inserted 9 buffers on 8
+nets at the 15% margin, repair_timing found no setup miss and inserted 28
+hold buffers. With the 38 changed cells and their neighbours within 2 um,
+3,142 cells and 4,881 nets lost their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+   * - violations
+     - 10,435
+     - 1,157
+
+Each pass walks the whole tile (about 40 minutes at 5 threads), and the
+unrouted neighbourhood was far larger than the changes, so the route had to
+clean up nearly a seventh of the tile's nets. The third pass was running when
+this record was written; finish, GDS and a new sign-off run of the tile were
+not reached. A 2 um neighbourhood is more than the one pin that stopped the
+router needed; a smaller one, with the router's report of the failing pin
+read from its log, is the better next step.
+
+Not reached
+-----------
+
+In this session the top's second route pass, its repair stage, finish, GDS,
+hand-off views and sign-off run, the tile's repaired GDS and sign-off run, and
+the project's checks that need the final files of both levels (flat timing,
+flat insertion and skew, chain wires, IR split, top scan shift, reset
+simulation on the final netlist). ``make signoff`` was not run end to end
+from a clean checkout.

@@ -19,6 +19,16 @@ What the frozen RTL has passed
 - Mutants, equivalence, crossings and gate-level simulation at the tile, from
   its whole sign-off run (runs/07; the tile's RTL is unchanged since).
 
+A mutant run of the top on the frozen RTL (``signoff run --only
+lock,design,mutants -j 2``, 2,382 s) passed with six survivors noted. Four
+are the survivors of runs/04. Two are new, both in the tile's RTL, and have
+no better test yet:
+
+- the clock of tile 5's west accumulator gate inverted
+  (``rtl/moe_clock_gate.sv`` line 9);
+- ``sum_last`` stuck at 0 in the enable of tile 10's accumulator entry 4
+  (``rtl/tile_accumulator.sv`` line 156).
+
 The changes since the first full pass, each with the report that asked for
 it:
 

@@ -95,6 +95,26 @@ Runs
      - 0
      - not run
      - 141,013 with the tiles
+   * - 09 reset copies, tracks, top route
+     - a0c289b
+     - top
+     - detailed route, first pass
+     - -34.0 (global route)
+     - -1,499
+     - +4.6 at FF
+     - 0
+     - 26,526 router violations after the first pass
+     - 140,897 with the tiles
+   * - 10 RTL freeze
+     - f0e2df0
+     - tile, top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF
