@@ -131,9 +131,26 @@ place, which has not been run yet. The flow also times the chain's return
 from the east copies to the column at 1 GHz with ``scan_en`` free (-30.4 ps);
 sign-off times those links only in shift mode, at 10 ns.
 
-``-droute_end_iter 1`` runs two passes, 0 and 1, not one. The first pass ended
-with 26,526 violations (21,428 before its own repair step) after about an
-hour. The second was at 20% after 23 minutes when this record was written.
+``-droute_end_iter 1`` runs two passes, 0 and 1, not one. Detailed routing
+took 173 minutes at 10 threads and left 6,268 violations, with no antenna
+net (``6_route_summary.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - 0
+     - 1
+   * - violations
+     - 26,526
+     - 6,268
+
+Of the 6,268 markers, 5,934 lie in the west column, almost all on M2 to M4
+(Lef58EolKeepOut 2,437, metal spacing 1,401, shorts 1,050). The rest are in
+the centre channel (188), the edge strips (83) and the tile channels (63).
+The column was sized for its synthesized cells at 50%, and the tree and
+repair brought it about 4,000 hold buffers more, so the next pass needs a
+wider column before more router passes.
 
 Tile repair stage
 -----------------
@@ -156,9 +173,9 @@ hold buffers. With the 38 changed cells and their neighbours within 2 um,
 
 Each pass walks the whole tile (about 40 minutes at 5 threads), and the
 unrouted neighbourhood was far larger than the changes, so the route had to
-clean up nearly a seventh of the tile's nets. The third pass was running when
-this record was written; finish, GDS and a new sign-off run of the tile were
-not reached. A 2 um neighbourhood is more than the one pin that stopped the
+clean up nearly a seventh of the tile's nets. The third pass was stopped at 70% (888 violations) to keep memory for the
+top's route, which with both runs left under 5 GB free. Finish, GDS and a new
+sign-off run of the tile were not reached. A 2 um neighbourhood is more than the one pin that stopped the
 router needed; a smaller one, with the router's report of the failing pin
 read from its log, is the better next step.
 

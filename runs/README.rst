@@ -98,12 +98,12 @@ Runs
    * - 09 reset copies, tracks, top route
      - a0c289b
      - top
-     - detailed route, first pass
+     - detailed route, two passes
      - -34.0 (global route)
      - -1,499
      - +4.6 at FF
      - 0
-     - 26,526 router violations after the first pass
+     - 6,268 router violations after two passes
      - 140,897 with the tiles
    * - 10 RTL freeze
      - f0e2df0

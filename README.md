@@ -26,9 +26,9 @@ repairs the rest; its run had not converged when these records were written
 (runs/09).
 
 The top has been routed through two detailed-route passes against the
-routed tile's views, with the violations that are left listed (runs/09).
-Its finish, GDS and sign-off run are described there as far as they were
-reached.
+routed tile's views. It has 6,268 router violations left, 5,934 of them in
+the dense west column, and no antenna net (runs/09). Its repair stage and
+sign-off run were not reached.
 
 ## Targets and measured figures
 
@@ -79,8 +79,8 @@ Open:
   until the repair stage's run is finished and signed off again.
 - The tile is at 63.3% utilization routed, over the 58% target. The
   declared outline sizes the tile for 58%, and the next pass rebuilds it.
-- The top's remaining router violations, its repair stage, and whatever of
-  its finish, sign-off run and project checks runs/09 lists as not reached.
+- The top's 6,268 router violations (the column needs more room), its
+  repair stage, sign-off run and the project checks that need its final files.
 - The clock insertion is about 150 ps over the 595 ps cap by estimate: the
   trunk stages are slower than planned.
 - The weight inputs reach the tiles 34 ps late at global route: their budget
