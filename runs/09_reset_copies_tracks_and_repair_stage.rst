@@ -152,6 +152,38 @@ The column was sized for its synthesized cells at 50%, and the tree and
 repair brought it about 4,000 hold buffers more, so the next pass needs a
 wider column before more router passes.
 
+Top finish without the repair stage
+-----------------------------------
+
+With no time left for the repair stage's passes, the routed database was
+finished directly (``STAGE_FINISH_DB=6_route.odb``, 3 minutes): fill, DEF,
+netlist, a merged GDS with the tile's GDS of runs/07, and one extraction.
+The flow's own figures on the extracted top with the tile views
+(``6_final_summary.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup at SS
+     - -62.7 ps (TNS -4,579 ps), ``u_result.pend_head[0]_reg`` to the enable
+       of the pending-entry clock gate ``u_result.g_pend[0].u_gate``
+   * - worst hold at FF
+     - -4.0 ps (TNS -19.2 ps), the register port's inputs on cfg_clk
+   * - mean clock arrival at the top's clk flops
+     - 694.2 ps at SS, 480.4 ps at FF
+
+The GDS carries the 6,268 router violations and the runs/07 tile with its
+upside-down root buffer.
+
+A partial sign-off run on it (``signoff run signoff/sapphirine_moe.toml
+--only lock,placement,routing,antenna -j 12``, 15 minutes) gave SIGNOFF FAIL:
+placement passed (4 of 4), antenna is not applicable on this kit, and routing
+failed 35 of its 39 items, for example 1,170 Lef58EolKeepOut markers on M2,
+206 cut-spacing markers on V3 and 33 cut shorts on V2, nearly all in the
+column. The whole run in both modes was not made.
+
 Tile repair stage
 -----------------
 
@@ -182,8 +214,7 @@ read from its log, is the better next step.
 Not reached
 -----------
 
-In this session the top's second route pass, its repair stage, finish, GDS,
-hand-off views and sign-off run, the tile's repaired GDS and sign-off run, and
+In this session the top's repair stage, hand-off views and sign-off run, the tile's repaired GDS and sign-off run, and
 the project's checks that need the final files of both levels (flat timing,
 flat insertion and skew, chain wires, IR split, top scan shift, reset
 simulation on the final netlist). ``make signoff`` was not run end to end

@@ -28,7 +28,9 @@ repairs the rest; its run had not converged when these records were written
 The top has been routed through two detailed-route passes against the
 routed tile's views. It has 6,268 router violations left, 5,934 of them in
 the dense west column, and no antenna net (runs/09). Its repair stage and
-sign-off run were not reached.
+sign-off run were not reached. It was finished without that stage
+into a GDS, on which the flow reads -62.7 ps of setup at SS and -4.0 ps of
+hold at FF.
 
 ## Targets and measured figures
 
@@ -42,7 +44,7 @@ to `a0c289b` (runs/09), unless the row says otherwise.
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 25,154 cycles | same run |
 | core clock, tile | 1.0 GHz at SS | worst setup -1.0 ps (one input path), hold 0.0 ps at FF, extracted | runs/07 |
-| core clock, top | 1.0 GHz at SS | -34.0 ps at global route (weight inputs to the tiles), hold +4.6 ps | runs/09 |
+| core clock, top | 1.0 GHz at SS | -62.7 ps extracted without the repair stage (pending-entry clock gate enable), hold -4.0 ps at FF; -34.0 ps at global route | runs/09 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
 | top cells | 17,000 to 20,000 planned, 34,000 locked | 44,517 synthesized, 50,322 placed | `make top-synth`, runs/09 |
 | tile utilization | 58% | 58.0% of the scan netlist at the floorplan, 63.3% routed | runs/07 |
