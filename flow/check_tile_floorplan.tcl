@@ -24,18 +24,21 @@ proc property {type name} {
 }
 
 # UTILIZATION
-# The scan netlist must fill 58% of the core within half a point, which is what
-# rounding the side to whole rows allows. Taps, port buffers and repair may add
-# at most 7 points by the end of placement.
+# The scan netlist grown by the route growth factor must fill 58% of the core
+# within half a point, which is what rounding the side to whole rows allows.
+# Taps, port buffers and repair may add at most 7 points by the end of
+# placement.
 set target $::env(TILE_UTILIZATION)
+set growth $::env(TILE_ROUTE_GROWTH)
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
 set scan_area [property Double scan_netlist_area_um2]
 if {$scan_area eq ""} {
   verdict utilization 0 "the database holds no scan netlist area"
 } else {
-  set scan_utilization [expr {$scan_area / $core_area}]
-  verdict utilization [expr {abs($scan_utilization - $target) <= 0.005}] \
-    [format "scan netlist %.3f of the core, target %.2f +/- 0.005" $scan_utilization $target]
+  set expected_utilization [expr {$scan_area * $growth / $core_area}]
+  verdict utilization [expr {abs($expected_utilization - $target) <= 0.005}] \
+    [format "scan netlist %.3f of the core, grown by %.4f to %.3f, target %.2f +/- 0.005" \
+      [expr {$scan_area / $core_area}] $growth $expected_utilization $target]
 }
 set placed_area 0.0
 set cells 0

@@ -12,6 +12,10 @@ export FLOW_HOME
 export TILE_DIR
 export TILE_SDC
 export TILE_UTILIZATION  := 0.58
+# Routed cell area over scan netlist area in the first routed tile (5,147.5
+# against 4,715.6 um2), so that the routed tile meets the utilization target.
+export TILE_ROUTE_GROWTH := 1.0916
+export TILE_PLACE_DENSITY := 0.70
 export TILE_MIN_LAYER    := M1
 export TILE_MAX_LAYER    := M6
 export TILE_SIGNAL_MIN   := M2

@@ -17,16 +17,17 @@ source [file dirname [info script]]/scan.tcl
 scan_swap
 
 # OUTLINE
-# The core is square and sized for the target utilization of the scan
-# netlist. Its side is a whole number of rows, which is also a whole number of
-# sites (0.27 um = 5 x 0.054 um).
+# The core is square and sized so that the routed cells, the scan netlist
+# grown by the route growth factor, fill the target utilization. Its side is a
+# whole number of rows, which is also a whole number of sites (0.27 um =
+# 5 x 0.054 um).
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 set row_height 0.27
-set utilization $::env(TILE_UTILIZATION)
+set utilization [expr {$::env(TILE_UTILIZATION) / $::env(TILE_ROUTE_GROWTH)}]
 set core_side [expr {ceil(sqrt($cell_area / $utilization) / $row_height) * $row_height}]
 set margin [expr {2 * $row_height}]
 set die_side [expr {$core_side + 2 * $margin}]

@@ -49,7 +49,7 @@ buffer_ports -inputs -outputs
 set_dont_touch [get_nets scan_tie_low]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.70
+global_placement -timing_driven -routability_driven -density $::env(TILE_PLACE_DENSITY)
 
 # REPAIR
 estimate_parasitics -placement

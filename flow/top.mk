@@ -10,14 +10,17 @@ TOP_SDC         := constraints/sapphirine_moe_func.sdc
 TOP_TILE_DB     ?= build/moe_tile/6_final.odb
 TOP_TILE_SPEF    = $(if $(filter %6_final.odb,$(TOP_TILE_DB)),$(TILE_DIR)/6_final.spef)
 TOP_TILE_SDC    := constraints/moe_tile_func.sdc
-TOP_COLUMN_UTIL := 0.50
+# At 0.50 the column's cells reached 0.8 to 0.97 of their 10 um bins after the
+# clock tree, and detailed routing left 5,934 violations there (runs/11).
+TOP_COLUMN_UTIL := 0.42
+TOP_PLACE_DENSITY := 0.60
 TOP_OPENROAD    := openroad -no_init -no_splash -exit -threads 4
 TOP_TIME         = /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time
 
 # The top level reads the tile through its abstract and timing views.
 TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_NETLIST=$(TOP_DIR)/1_synth.v TOP_SDC=$(TOP_SDC) \
            TILE_LEF=$(TOP_VIEWS)/moe_tile.lef TILE_LIB_SS=$(TOP_VIEWS)/moe_tile_SS.lib \
-           TOP_COLUMN_UTIL=$(TOP_COLUMN_UTIL)
+           TOP_COLUMN_UTIL=$(TOP_COLUMN_UTIL) TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -90,7 +93,7 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/3_pdn.stamp
 
 # PLACEMENT
 $(TOP_DIR)/4_place.stamp: top-force | $(TOP_DIR)/3_pdn.odb $(TOP_VIEWS)/moe_tile_SS.lib
-	$(call top_stamp,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib flow/common.tcl flow/top_place.tcl,)
+	$(call top_stamp,$(TOP_DIR)/3_pdn.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib flow/common.tcl flow/top_place.tcl,density=$(TOP_PLACE_DENSITY))
 
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_place.stamp
 	$(TOP_ENV) $(TOP_TIME) $(TOP_OPENROAD) -log $(TOP_DIR)/4_place.log flow/top_place.tcl

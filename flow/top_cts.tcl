@@ -24,6 +24,22 @@ proc um {dbu} { return [expr {$dbu / 1000.0}] }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
+# A fixed clock cell takes its row's orientation, or its rails meet the
+# opposite supply. Row parity differs between the column and the channels.
+proc orient_to_row {inst} {
+  global block
+  set y [lindex [$inst getLocation] 1]
+  set x [lindex [$inst getLocation] 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      $inst setOrient [$row getOrient]
+      return
+    }
+  }
+  error "no row under [$inst getName] at $x $y"
+}
+
 # TRUNK GEOMETRY
 # The taps stand in the centre channel, one at each tile column, between
 # the facing clock pins of its north and south tiles.
@@ -86,7 +102,7 @@ proc trunk_buffer {x y input} {
   set left [expr {[$core xMin] + (($x - $trunk_width / 2 - [$core xMin]) / $site_width) * $site_width}]
   set row [expr {($y - [$core yMin]) / $row_height + $trunk_row_offset}]
   $inst setLocation $left [expr {[$core yMin] + $row * $row_height}]
-  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  orient_to_row $inst
   $inst setPlacementStatus FIRM
   lappend trunk_nets $net
   return $net
@@ -181,6 +197,7 @@ if {[llength $reset_sinks] != 8} { error "found [llength $reset_sinks] column re
 # Left PLACED, the root was moved by the tree builder to the copies' centre,
 # 450 um east, and the column's last delay buffer then drove that wire too.
 $reset_root setLocation [expr {$entry_x + 4 * $trunk_width}] $trunk_y
+orient_to_row $reset_root
 $reset_root setPlacementStatus FIRM
 
 # TRUNK RULE

@@ -82,7 +82,7 @@ foreach {bottom top} $bands {
   lappend blockages [odb::dbBlockage_create $block $column_end $bottom [$die xMax] $top]
   [lindex $blockages end] setMaxDensity 20
 }
-global_placement -timing_driven -routability_driven -skip_io -density 0.7
+global_placement -timing_driven -routability_driven -skip_io -density $::env(TOP_PLACE_DENSITY)
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }

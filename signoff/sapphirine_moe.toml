@@ -27,6 +27,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched in the layout"
 
+# CLOCK DOMAIN CROSSINGS
+# Both directions use two-stage synchronizers. The register block holds
+# config_data still from before config_request rises until the synchronized
+# acknowledge comes back, so every data bit is stable when it is sampled.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_request_reg", "u_registers.config_data[*]_reg", "u_clk_crossing.config_ack_reg", "u_clk_crossing.need_config_reg"]
+reason = "four-phase request and acknowledge between cfg_clk and clk, with the CONFIG word held still while the request is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_crossing.drop_first_gray[*]_reg", "u_clk_crossing.drop_second_gray[*]_reg"]
+reason = "drop counts in Gray code, one bit changing per clk edge, bounded by a 1 ns max delay between the clocks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["cfg_reset_early_n_reg"]
+reason = "the registered cfg_rst_n is synchronized into clk to hold off the next window start"
+
+# UNREAD INPUTS
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONFIG has fields at bits 5:0, 13:8 and 20:16 only, and no other register is written"
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Reset and scan ports get the result interface's 500 ps on clk and the
 # register port's 1.6 ns on cfg_clk, except scan_out. Its chains end at the
