@@ -243,8 +243,9 @@ module sapphirine_moe_tb;
     end
 
   // STORE FILL AT WINDOW START
-  // Until the first block_end beat of the window can have reached a tile, no block is released,
-  // so a tile with fewer than 2 ROWS rows stored must take every beat of an always-ready bank.
+  // Until the first block_end beat of the window can have reached a tile, no block is released.
+  // The store holds both blocks and one row in its input register, so wgt_ready must stay high,
+  // with or without a beat offered, until a tile has taken 2 ROWS + 1 rows.
   bit     store_fill_check;
   int     rows_taken [16];
   longint first_act_cycle = -1;
@@ -256,9 +257,9 @@ module sapphirine_moe_tb;
       for (int t = 0; t < 16; t++) begin
         if (wgt_valid[t] && wgt_ready[t])
           rows_taken[t]++;
-        else if (wgt_valid[t] && rows_taken[t] < 2 * ROWS
+        else if (!wgt_ready[t] && rows_taken[t] <= 2 * ROWS
                  && (first_act_cycle < 0 || cycle < first_act_cycle + rec_count(win_record, rec_expert_at(win_record, 0))))
-          fail($sformatf("tile %0d held off its weight stream with %0d rows stored and no block released", t, rows_taken[t]));
+          fail($sformatf("tile %0d lowered wgt_ready with %0d rows stored and no block released", t, rows_taken[t]));
       end
     end
   end
@@ -440,6 +441,7 @@ module sapphirine_moe_tb;
       bank_req_delay_percent[t] = 0;
       bank_req_hold_cycles[t] = 0;
     end
+    bank_fill_pause_cycles = 0;
   endtask
 
   task automatic random_partners();
@@ -486,6 +488,9 @@ module sapphirine_moe_tb;
         act_latency_max = 3;
       end
     join_none
+    // Each bank pauses after its first two blocks, so the tile meets the next row with a full loading
+    // block and an empty input register, a state that a steady stream never reaches.
+    bank_fill_pause_cycles = 3;
     store_fill_check = 1;
     run_records(0, 0, 100);
     store_fill_check = 0;

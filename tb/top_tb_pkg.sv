@@ -81,6 +81,7 @@ package top_tb_pkg;
   int          bank_long_stall_cycles = 300;
   int          bank_req_delay_percent [16];
   int          bank_req_hold_cycles [16];   // an idle bank leaves a new request waiting this long
+  int          bank_fill_pause_cycles;      // each bank stops this long after its first 2 ROWS beats since reset
   int          padding_eleven_percent = 25;
 
   // MEASUREMENTS

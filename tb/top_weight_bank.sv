@@ -29,6 +29,7 @@ module top_weight_bank #(
   int     chunk_index;
   int     row_index;
   int     stall_left;
+  int     beats_taken;         // beats taken since reset
   int     request_wait;        // cycles a request has waited at an idle bank
   int     request_window;      // index into started_records of the window the next request belongs to
   int     request_ordinal;
@@ -101,6 +102,7 @@ module top_weight_bank #(
     wgt_valid = 0;
     wgt_data = '0;
     stall_left = 0;
+    beats_taken = 0;
     request_wait = 0;
     request_window = 0;
     request_ordinal = 0;
@@ -119,6 +121,7 @@ module top_weight_bank #(
       chunk_index = 0;
       row_index = 0;
       stall_left = 0;
+      beats_taken = 0;
       request_wait = 0;
       request_window = started_records.size();
       request_ordinal = 0;
@@ -129,6 +132,9 @@ module top_weight_bank #(
       if (wgt_valid && wgt_ready) begin
         last_activity = cycle;
         last_weight_cycle = cycle;
+        beats_taken++;
+        if (beats_taken == 2 * ROWS)
+          stall_left += bank_fill_pause_cycles;
         advance();
       end
 
