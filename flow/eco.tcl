@@ -38,33 +38,8 @@ set hold_before  [slack_ps min]
 set slew_before  [sta::max_slew_violation_count]
 
 # ROW ORIENTATION
-# A cell that is flipped upside down against its row has its rails on the
-# opposite supply. It is turned in place. A cell mirrored left to right, such
-# as a row's east end cap, keeps its rails and stays as it is.
 set dbu [$block getDbUnitsPerMicron]
-set row_orient [dict create]
-foreach row [$block getRows] {
-  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
-}
-set turned {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { continue }
-  set y [lindex [$inst getLocation] 1]
-  if {![dict exists $row_orient $y]} { continue }
-  set orient [dict get $row_orient $y]
-  set upright [expr {[$inst getOrient] in {R0 MY} ? "R0" : "MX"}]
-  if {[$inst getOrient] ni {R0 MY MX R180}} {
-    error "[$inst getName] is placed [$inst getOrient] in a row of $orient"
-  }
-  if {$upright ne $orient} {
-    set status [$inst getPlacementStatus]
-    $inst setPlacementStatus PLACED
-    $inst setOrient $orient
-    $inst setPlacementStatus $status
-    lappend turned $inst
-    puts "turned [$inst getName] to $orient"
-  }
-}
+set turned [turn_to_rows]
 
 # REPAIR ON EXTRACTED PARASITICS
 global_route -start_incremental
@@ -157,7 +132,9 @@ proc unroute_cells {cells} {
   }
   return [dict size $nets]
 }
-set radius [expr {2 * $dbu}]
+# A 2 um neighbourhood routed 14% of the tile's nets again for 38 changed
+# cells, so only the cells that touch a changed one go with it at first.
+set radius [expr {$dbu / 2}]
 set neighbours [cells_near $changed $radius]
 set rerouted [unroute_cells $neighbours]
 puts "eco: [llength $changed] cells changed, [llength $neighbours] cells with their neighbours, $rerouted nets routed again"

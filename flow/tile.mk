@@ -15,7 +15,9 @@ export TILE_UTILIZATION  := 0.58
 # Routed cell area over scan netlist area in the first routed tile (5,147.5
 # against 4,715.6 um2), so that the routed tile meets the utilization target.
 export TILE_ROUTE_GROWTH := 1.0916
-export TILE_PLACE_DENSITY := 0.70
+# At 0.70 the accumulator columns reached 86 to 94% in 5 um bins after the
+# clock tree, against 55 to 80% elsewhere (runs/11).
+export TILE_PLACE_DENSITY := 0.62
 export TILE_MIN_LAYER    := M1
 export TILE_MAX_LAYER    := M6
 export TILE_SIGNAL_MIN   := M2

@@ -51,8 +51,7 @@ $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.stamp
 # a route whose repair had met the limit on global route parasitics, so the
 # repair on the extracted route aims 15% under each limit.
 export TILE_ECO_SLEW_MARGIN := 15
-# The repair runs beside the top's route, so it takes fewer threads.
-TILE_ECO_THREADS := 5
+TILE_ECO_THREADS := 8
 
 $(TILE_DIR)/6_eco.stamp: FORCE | $(TILE_DIR)/6_route.odb
 	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_HOLD_MARGIN))

@@ -41,13 +41,15 @@ foreach inst [$block getInsts] {
 }
 insert_buffer -buffer_cell [$root_master getName] -net clk -buffer_name clk_root_buffer -net_name clk_root \
   -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+# setOrient moves the origin by a row height, so the orientation is set
+# before the location.
 set root [[lindex [[$clock_port getNet] getITerms] 0] getInst]
-$root setLocation $root_x $root_y
 foreach row [$block getRows] {
   if {[lindex [$row getOrigin] 1] == $root_y} {
     $root setOrient [$row getOrient]
   }
 }
+$root setLocation $root_x $root_y
 $root setPlacementStatus FIRM
 puts "clock root buffer [$root getName]"
 
@@ -65,5 +67,8 @@ report_cts -out_file $reports/5_cts_tree.rpt
 
 estimate_parasitics -placement
 detailed_placement
+
+# Every cell is checked against its row once the tree is in.
+puts "cells turned to their rows: [llength [turn_to_rows]]"
 
 write_db $tile_dir/5_1_tree.odb

@@ -41,14 +41,19 @@ top-pdn: $(TOP_DIR)/3_pdn.odb
 top-place: $(TOP_DIR)/4_place.odb
 
 # SYNTHESIS
+# FSM recoding turned the sequencer's 3-bit state into 6 one-hot bits and
+# renamed other counters, which left 4,014 registers of the final netlist
+# unpaired with the RTL in sign-off's proof (runs/11), so it is switched off.
+TOP_SYNTH_ARGS := -nofsm
+
 # moe_tile is a black box here. OpenROAD reads no parameters on an instance,
 # so the ones that synthesis leaves on the tile instances are dropped, and
 # the netlist must then hold exactly 16 of them.
 $(TOP_DIR)/1_synth.stamp: top-force
-	$(call top_stamp,$(TOP_RTL) flow/synth.tcl,blackbox=moe_tile)
+	$(call top_stamp,$(TOP_RTL) flow/synth.tcl,blackbox=moe_tile $(TOP_SYNTH_ARGS))
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp
-	DESIGN=sapphirine_moe RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=moe_tile \
+	DESIGN=sapphirine_moe RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=moe_tile SYNTH_ARGS="$(TOP_SYNTH_ARGS)" \
 	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(TOP_DIR)/reports \
 	$(TOP_TIME) yosys -q -l $(TOP_DIR)/1_synth.log -c flow/synth.tcl
 	perl -0777 -pi -e 's/moe_tile #\((\s*\.\w+\([^()]*\),?)*\s*\)/moe_tile/g' $@.new

@@ -43,12 +43,13 @@ top-final: $(TOP_DIR)/6_final.gds
 
 # CLOCK TRUNK, TREES AND TIMING REPAIR
 $(TOP_DIR)/5_cts.stamp: top-force | $(TOP_DIR)/4_place.odb $(TOP_VIEWS)/moe_tile_FF.lib
-	$(call top_stamp,$(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib flow/common.tcl flow/scan.tcl flow/top_cts.tcl flow/top_cts_repair.tcl flow/top_back.mk,$(TILE_INSERTION_PS))
+	$(call top_stamp,$(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib flow/common.tcl flow/scan.tcl flow/top_cts.tcl flow/top_cts_repair.tcl flow/top_cts_timing.tcl flow/top_back.mk,$(TILE_INSERTION_PS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	@test -n "$(TILE_INSERTION_PS)" || { echo "no tile insertion in $(TILE_SUMMARY)"; exit 1; }
 	$(TOP_BACK_ENV) FLOW_CORNERS="slow fast" $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/5_1_tree.log flow/top_cts.tcl
-	$(TOP_BACK_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/5_cts.log flow/top_cts_repair.tcl
+	$(TOP_BACK_ENV) FLOW_CORNERS="slow fast" $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/5_2_match.log flow/top_cts_repair.tcl
+	$(TOP_BACK_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/5_cts.log flow/top_cts_timing.tcl
 
 # GLOBAL AND DETAILED ROUTE
 $(TOP_DIR)/6_route.stamp: top-force | $(TOP_DIR)/5_cts.odb

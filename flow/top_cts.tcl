@@ -26,14 +26,15 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # A fixed clock cell takes its row's orientation, or its rails meet the
 # opposite supply. Row parity differs between the column and the channels.
+# setOrient moves the origin by a row height, so the location is set again.
 proc orient_to_row {inst} {
   global block
-  set y [lindex [$inst getLocation] 1]
-  set x [lindex [$inst getLocation] 0]
+  lassign [$inst getLocation] x y
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
       $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
       return
     }
   }
@@ -229,5 +230,6 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $clock_buffers -r
   -sink_clustering_enable -repair_clock_nets
 report_cts -out_file $reports/5_cts_tree.rpt
 detailed_placement
+puts "cells turned to their rows: [llength [turn_to_rows]]"
 
 write_db $build/5_1_tree.odb

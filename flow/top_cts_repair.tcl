@@ -64,9 +64,10 @@ estimate_parasitics -placement
 
 # DELAY MATCHING
 # The column's flops should see the clock when the tiles' flops do: at the
-# tile pin plus the tile's own mean insertion. Buffers go in front of the
-# branch buffers of the column and of the reset copies until the column's mean
-# arrival is within half a buffer of that.
+# tile pin plus the tile's own mean insertion. The column's flops, gated ones
+# included, and the reset copies each hang from a branch root of their own on
+# the entry net. Buffers go in front of each root until the mean arrival of
+# its flops is within half a buffer of that time.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -85,76 +86,68 @@ foreach inst [$block getInsts] {
     }
   }
 }
-source [file dirname [info script]]/scan.tcl
-set column_clock_pins {}
+set branch_roots {clk_column_root clk_reset_root}
+proc branch_root {flop} {
+  global branch_roots
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[$driver getName] in $branch_roots} { return [$driver getName] }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+set branches [dict create]
+foreach root $branch_roots { dict set branches $root {} }
+set loose 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == CLK"] {
-  if {[scan_clock_root [[sta::sta_to_db_pin $pin] getInst]] eq "clk"} {
-    lappend column_clock_pins $pin
+  set flop [[sta::sta_to_db_pin $pin] getInst]
+  if {[scan_clock_root $flop] ne "clk"} continue
+  set root [branch_root $flop]
+  if {$root eq ""} {
+    incr loose
+  } else {
+    dict lappend branches $root $pin
   }
 }
 set tile_latency $::env(TILE_INSERTION_PS)
-
-# Repair may have buffered the entry net between the two branch roots, so the
-# reset copies' root is joined to the column root's net before matching.
-set column_root_net [[[$block findInst clk_column_root] findITerm A] getNet]
-set reset_root_pin [[$block findInst clk_reset_root] findITerm A]
-if {[$reset_root_pin getNet] ne $column_root_net} {
-  $reset_root_pin disconnect
-  $reset_root_pin connect $column_root_net
-}
 set matching {}
-for {set step 0} {$step < 40} {incr step} {
-  estimate_parasitics -placement
-  set target [expr {[mean_arrival $tile_clock_pins] + $tile_latency}]
-  set column [mean_arrival $column_clock_pins]
-  lappend matching [format "step %d: tile flops %.1f ps, column flops %.1f ps" $step $target $column]
-  if {$target - $column < $::env(TOP_MATCH_STEP_PS) / 2} break
-  insert_buffer -buffer_cell $::env(TOP_MATCH_CELL) -net [[[[$block findInst clk_column_root] findITerm A] getNet] getName] \
-    -load_pins [get_pins {clk_column_root/A clk_reset_root/A}] -location [list [um $entry_x] [um $trunk_y]] \
-    -buffer_name clk_column_delay_$step
+lappend matching "clk flops off the two branches: $loose"
+foreach root $branch_roots {
+  set pins [dict get $branches $root]
+  if {![llength $pins]} { error "no flop behind $root" }
+  set name [string map {_root ""} $root]
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival $tile_clock_pins] + $tile_latency}]
+    set mean [mean_arrival $pins]
+    lappend matching [format "%s step %d: tile flops %.1f ps, %d flops %.1f ps" $name $step $target [llength $pins] $mean]
+    if {$target - $mean < $::env(TOP_MATCH_STEP_PS) / 2} break
+    insert_buffer -buffer_cell $::env(TOP_MATCH_CELL) -net [[[[$block findInst $root] findITerm A] getNet] getName] \
+      -load_pins [get_pins $root/A] -location [list [um $entry_x] [um $trunk_y]] \
+      -buffer_name ${name}_delay_$step
+  }
 }
+
 foreach line $matching { puts $line }
 detailed_placement
 
-# SETUP AT SS, HOLD AT FF
-repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 8} message]} {
-  puts "hold repair stopped: $message"
-}
-detailed_placement
-optimize_mirroring
-global_connect
-
-set failures {}
-if {[catch {check_placement -verbose} message]} {
-  lappend failures "illegal placement: $message"
-}
-
-# REPORTS
-estimate_parasitics -placement
-foreach corner $corners {
-  report_clock_latency -scenes $corner > $reports/5_cts_latency_$corner.rpt
-}
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
-  -digits 1 > $reports/5_cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
-
-set file [open $reports/5_cts_summary.rpt w]
-puts $file [format "setup_worst_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $file [format "hold_worst_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $file "trunk_buffers $trunk_count"
-foreach line $matching { puts $file "match $line" }
+# The port budgets count from a reference register that the SDC takes at the
+# mean clock arrival when it is read. Read before matching, it took a column
+# reset copy, which the matching then moved to 868 ps against about 750 ps at
+# the column's flops, and every input lost 118 ps. Read a second time in the
+# same session, it left hold at the ports 30 ns worse in total. So timing
+# repair runs in a session of its own, which reads the SDC once.
+write_db $build/5_2_match.odb
+set file [open $reports/5_2_match.rpt w]
+foreach line $matching { puts $file $line }
 set arrivals [lmap pin $tile_clock_pins {get_property $pin arrival_max_rise}]
 puts $file [format "tile_pin_arrival_ss_ps %.1f %.1f" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 close $file
-puts [exec cat $reports/5_cts_summary.rpt]
-
-if {[llength $failures]} {
-  write_db $build/5_cts.failed.odb
-  foreach failure $failures { puts "FAIL: $failure" }
-  error "clock tree checks failed"
-}
-write_db $build/5_cts.odb

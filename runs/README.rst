@@ -115,6 +115,36 @@ Runs
      -
      -
      -
+   * - 11 top sign-off run
+     - e85f8e7
+     - top
+     - GDS of runs/09, whole sign-off run
+     - -62.7 (extracted)
+     - -4,579
+     - -5.1 at FF
+     - 0
+     - 21 deck rules outside the stock set, 355 shorts
+     - 7,515 without the tiles
+   * - 11 tile at 95.31 um
+     - 5ecf611
+     - tile
+     - GDS without the repair stage, whole sign-off run
+     - +8.0 (extracted)
+     - 0
+     - -5.1 at FF
+     - 0
+     - 0 router violations; deck clean outside stock rules
+     - 5,071
+   * - 11 trial top, wider column
+     - 5ecf611 onwards
+     - top
+     - clock tree (trial)
+     - see runs/11
+     -
+     -
+     -
+     - not run
+     - 7,074 placed
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

@@ -1,14 +1,29 @@
 name,figure,value
 moe_tile,bench_cycles,8192
-moe_tile,cell_area_um2,5113.31
-moe_tile,core_area_um2,8132.43
-moe_tile,die_area_um2,8328.39
+moe_tile,cell_area_um2,5070.92
+moe_tile,core_area_um2,8879.29
+moe_tile,die_area_um2,9084
 moe_tile,excepted_endpoints,0
 moe_tile,exceptions,2
-moe_tile,hold_slack_ns,3.9e-05
+moe_tile,hold_slack_ns,-0.00512
 moe_tile,period_ns,1
-moe_tile,power_mw,17.4699
-moe_tile,setup_slack_ns,-0.001021
+moe_tile,power_mw,17.1842
+moe_tile,setup_slack_ns,0.007951
 moe_tile,synth_cells,30841
 moe_tile,timed_endpoints,24194
-moe_tile,wire_length_um,282721
+moe_tile,wire_length_um,284189
+sapphirine_moe,bench_expert_cycles,8192
+sapphirine_moe,bench_window_cycles,25154
+sapphirine_moe,cell_area_um2,7515.25
+sapphirine_moe,core_area_um2,167208
+sapphirine_moe,die_area_um2,167208
+sapphirine_moe,excepted_endpoints,124
+sapphirine_moe,exceptions,10
+sapphirine_moe,hold_slack_ns,-0.00508
+sapphirine_moe,max_delays_ns,1
+sapphirine_moe,period_ns,1
+sapphirine_moe,power_mw,299.865
+sapphirine_moe,setup_slack_ns,-0.062662
+sapphirine_moe,synth_cells,44517
+sapphirine_moe,timed_endpoints,45746
+sapphirine_moe,wire_length_um,550762

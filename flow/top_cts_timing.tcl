@@ -1,0 +1,71 @@
+source [file dirname [info script]]/common.tcl
+set_thread_count $::env(TOP_THREADS)
+set build $::env(TOP_BUILD)
+set reports $build/reports
+
+read_liberty -corner slow $::env(TILE_LIB_SS)
+read_liberty -corner fast $::env(TILE_LIB_FF)
+read_db $build/5_2_match.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# PROPAGATED CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# SETUP AT SS, HOLD AT FF
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 8} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+global_connect
+
+set failures {}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "illegal placement: $message"
+}
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner $corners {
+  report_clock_latency -scenes $corner > $reports/5_cts_latency_$corner.rpt
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $reports/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+
+set file [open $reports/5_cts_summary.rpt w]
+puts $file [format "setup_worst_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $file [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [format "hold_worst_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set trunk_count 0
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} { incr trunk_count }
+}
+puts $file "trunk_buffers $trunk_count"
+set match [open $reports/5_2_match.rpt r]
+while {[gets $match line] >= 0} {
+  puts $file [expr {[string match tile_pin_arrival* $line] ? $line : "match $line"}]
+}
+close $match
+close $file
+puts [exec cat $reports/5_cts_summary.rpt]
+
+if {[llength $failures]} {
+  write_db $build/5_cts.failed.odb
+  foreach failure $failures { puts "FAIL: $failure" }
+  error "clock tree checks failed"
+}
+write_db $build/5_cts.odb

@@ -1,0 +1,248 @@
+Top sign-off run and the tile at the declared outline
+=====================================================
+
+This pass ran the top's first whole sign-off, on the layouts of runs/09, and
+rebuilt the tile at the size declared with the RTL freeze. It also ran the
+project's flat checks on that pair of layouts, and tried the wider column and
+three clock tree changes on a trial top. Commits 5ecf611 onwards.
+
+Top sign-off run
+----------------
+
+``signoff run signoff/sapphirine_moe.toml -j 6 --record`` ran on the top
+finished without its repair stage (runs/09) and the tile of runs/07. It took
+10,026 s, 6,400 s of it in the deck, which ran on 340 of the die's 1,700
+windows. The verdict::
+
+  SIGNOFF FAIL sapphirine_moe (not signed off): 17 passed; failed: rtl,
+  structure, crossings, grid, ir, drc, lvs, slack, clocks, electrical,
+  levels; open: routing
+
+Bench (16 runs), coverage, mutants, gate simulation, equivalence with the
+synthesized netlist, placement, macros, power (299.9 mW), corners,
+parasitics, sdc, constrained and exceptions passed. Each miss has a row in
+``signoff/pending``. The causes:
+
+- **rtl.** 4,014 of 6,654 registers could not be paired with the RTL. Yosys'
+  FSM pass had recoded the sequencer's 3-bit state into 6 one-hot bits and
+  some counters and pointers with it, so their names and widths differ from
+  the RTL's (``u_sequencer.state[5:0]`` against ``state[2:0]``), and every
+  register that reads them fails the proof. The top is now synthesized with
+  ``-nofsm``, which gives back the 3-bit state at the same size (44,421
+  against 44,533 cells). Not yet judged by the check.
+- **structure, crossings.** The configuration listed no crossing and not the
+  15 reserved write data bits. Both are listed now, and ``signoff run --only
+  crossings,structure`` passes (5 of 5 and 7 of 7).
+- **grid, ir.** 14 trunk buffers stood upside down in their rows, so their
+  rails met the opposite supply: the trunk script took the orientation from
+  the row's parity in the column, which the channel rows do not share. Fixed
+  cells now take their row's orientation.
+- **clocks, electrical.** The column reset copies' branch root was left
+  PLACED, and the tree builder moved it 450 um east (slew 815.6 ps at its
+  input, 121.3 ps at TT on the copies' clock pins). The root is FIRM now.
+- **routing, drc, lvs shorts.** The router's violations in the west column
+  (runs/09): 21 deck rules outside the stock set, 355 shorts.
+- **lvs wells.** 2,672 n-wells are reported without a tap, each at the
+  middle of a tile row (tile-local x 45.63 um, the centre of the 90.18 um
+  core), that is every row of all 16 tiles. The tile's own run on the same
+  GDS reports none. We take this to be the check at the top not counting the
+  taps inside a macro's GDS, and list it as a ``tool:`` row.
+- **slack.** Setup -62.7 ps (a pending-entry clock gate's enable), hold
+  -5.1 ps at FF (act_data inputs); the repair stage was not run.
+- **levels.** The tile's run says FAIL.
+
+Flat checks on the same pair
+----------------------------
+
+``make physical-checks`` and ``make reset-x-sim`` ran with the tile's files
+of runs/07 (copied aside before the tile was rebuilt). The top's scan shift
+simulation could not run: the tile's chain file had already been rewritten by
+the new tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - SLVT share
+     - tile 19.6%, top 20.2%, pass
+   * - hold buffers
+     - tile 1.75%, top 2.27% of cell area, pass
+   * - channels
+     - 26 channels, widest 7.56 um, pass
+   * - utilization
+     - tile 63.3%, fail
+   * - chain and drain wires
+     - 1,204 of 6,958 nets with a jog, fail
+   * - clock tree, SS
+     - tile flops 634.9 to 687.4 ps, top flops 637.2 to 829.7 ps; insertion
+       829.7 ps, skew 194.8 ps, fail
+   * - flat timing, SS
+     - tile to tile setup +210.5 ps, hold +208.7 ps; whole design setup
+       -62.7 ps, hold -13.0 ps
+   * - flat timing, FF
+     - tile to tile hold +63.1 ps; whole design hold -29.0 ps
+   * - clock-path slew
+     - not applicable, no SDC limits clock-path slew
+   * - IR split
+     - fail, no IR figure at either level
+   * - reset X
+     - pass on the tile RTL, the tile netlist and the top netlist
+
+The jogs are in the channel. The router leaves the pin's M6 track for one two
+tracks away, through two M5 stubs, on about 82 of the 497 nets of each
+channel, though nothing else lies on the straight track there. The cause is
+not yet found.
+
+Tile at the declared outline
+----------------------------
+
+The floorplan now sizes the core for the scan netlist grown by 9.16%, the
+growth from scan netlist to routed cells in runs/07, at 58%. That gives the
+94.23 um core and 95.31 um tile of runs/10. Everything else was unchanged,
+including the global placement density of 0.70.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/07 (90.18 um core)
+     - this run (94.23 um core)
+   * - placed utilization
+     - not recorded
+     - 54.5%
+   * - setup, hold at global route
+     - +10.6 ps, +3.1 ps (runs/06)
+     - +17.1 ps, +4.3 ps
+   * - global route use of M2 / M3 / M4
+     - 53.8 / 63.9 / 58.1%
+     - 49.9 / 57.4 / 53.7%
+   * - violations after passes 0 to 3
+     - 12,232 / 1,585 / 1,226 / 205
+     - 11,100 / 1,539 / 1,013 / 48
+   * - passes to a clean route, minutes
+     - 9, 184
+     - 8, 170
+
+The larger core barely changed the router's work. In 5 um bins after the
+tree, most of the core sits at 55 to 80%, but the accumulator columns reach
+86 to 94%. A placement at a density of 0.62 (from the same power grid, not
+taken further) left no bin over 75%, and the flow now places at 0.62.
+
+The route was finished into a GDS without the repair stage
+(``STAGE_FINISH_DB=6_route.odb``) while that stage ran, and ``signoff run
+signoff/moe_tile.toml -j 5 --record`` judged it in 1,678 s::
+
+  SIGNOFF FAIL moe_tile (not signed off): 20 passed; failed: slack;
+  open: grid, routing, ir, lvs, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - runs/07
+     - this run, without the repair stage
+   * - routed utilization (``make phys-utilization``)
+     - 63.3%
+     - 57.5%
+   * - setup at SS
+     - -1.0 ps
+     - +8.0 ps
+   * - hold at FF
+     - 0.0 ps
+     - -5.1 ps, 57 endpoints (tile inputs into the chain's skid register)
+   * - slew over the 320 ps limit
+     - 38 pins at SS, worst 348.8 ps
+     - 10 pins at FF, worst 326.4 ps
+   * - insertion at SS (min, mean, max)
+     - 241.9, 282.1, 324.9 ps
+     - 228.8, 271.8, 313.8 ps
+   * - power
+     - 17.47 mW
+     - 17.18 mW
+
+The clock root buffer is upside down again. The tree script put it in the
+second row (y 0.81 um) turned for that row, but the database after the tree
+has it in the first row (y 0.54 um), still turned for the second, so its
+rails meet the opposite supply. The tree stage now checks every cell against
+its row after the tree, at both levels, with the same procedure that the
+repair stage uses.
+
+The repair stage then ran on the route (8 threads). It changed 228 cells and
+routed 2,006 nets again (the neighbourhood is now 0.5 um instead of 2 um),
+and its route went from 5,843 violations after the first pass to 1,958 at
+90% of the second, 40 minutes a pass. It had not finished when this record
+was written.
+
+Trial top on the wider column
+-----------------------------
+
+A trial top was built from the same synthesized netlist with views of the
+new tile's clock tree database (no route), the column sized at 0.42 and
+placed at 0.60. The die is 888.678 x 205.2 um (182,357 um2), the column
+73.278 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 10 um bins in the column
+     - runs/09 (0.50, placed at 0.70)
+     - trial (0.42, placed at 0.60)
+   * - highest bin after placement
+     - 0.80
+     - 0.74
+   * - highest bin after the tree
+     - 0.97
+     - 0.88
+
+The trial's tree stage first showed setup -114.7 ps on 1,838 endpoints,
+all from input ports. The SDC's port budgets count from a reference register
+that it takes at the mean clock arrival when it is read. Read before the
+delay matching, it took a column reset copy, which the matching then moved
+to 867.7 ps while the column's flops were matched to 747.0 ps. The tree stage
+now reads the SDC again after matching, and setup came to +0.7 ps.
+
+Hold then missed by 58.5 ps on 1,601 endpoints, and repair stopped at its 8%
+buffer cap. The misses are shift paths from plain flops into flops behind
+clock gates: the fork's data gate put its 256 flops 128 ps after their
+neighbours at FF. Two changes followed:
+
+- The clock gates hang from a branch root of their own on the entry net,
+  beside the column's and the reset copies' roots, and each root gets its own
+  delay buffers (137 gates, 4,155 flops behind them).
+- The gate branch is matched by its latest gate, and every other gate gets
+  delay buffers in front of its clock pin for its own shortfall.
+
+TRIAL_GATE_PLACEHOLDER
+
+Not run
+-------
+
+- The top was not routed again: the trial stopped after the tree stage.
+- The tile of this pass has no sign-off run on its repair stage's output, and
+  the top of runs/09 was not rebuilt on it.
+- The mutant check was not run again after the bench change below.
+
+Mutant survivors
+----------------
+
+The six survivors of the top's mutant run were worked through against the
+RTL, each also as a mutated copy running beside the real unit through every
+bench run:
+
+- ``incoming_valid_next`` stuck at 1 in tile 0's weight store drops
+  ``wgt_ready`` with 16 rows stored and none released, a state that a steady
+  bank never reaches. The workload test now pauses each bank after its first
+  two blocks and requires ``wgt_ready`` high until a tile has taken 2 ROWS + 1
+  rows. With the mutation the bench fails (``tile 0 lowered wgt_ready with 16
+  rows stored and no block released``); without it the expert and window
+  figures are unchanged.
+- The inverted clock of tile 5's west accumulator gate, the request queue's
+  ``tail`` loaded every cycle in tile 8, ``occupied[1]`` stuck at 0 in the
+  sequencer's search, and ``sum_last`` stuck at 0 in tile 10 are equivalent at
+  the top's ports: the copies never differed at their outputs, although the
+  mutated logic was exercised (up to 3,024 accumulator writes, 634 to 16,975
+  differing search cycles per run).
+- ``rst_n`` stuck at 1 in the read-back slice differs only after a one-cycle
+  reset pulse, shorter than the specified four cycles, and the real design
+  also fails that stimulus.

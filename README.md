@@ -13,50 +13,55 @@ queues, sequencer, combine and register block in a column at the west end.
 
 ![routed tile: weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
-The design is **not signed off**. The RTL is frozen (runs/10), with the
-outline that 58% tile utilization gives declared there: 877.014 x 205.2 um
-(179,963 um2). The layouts of this pass still use the smaller 91.26 um tile.
+The design is **not signed off**. The RTL is frozen (runs/10). The outline
+declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the wider
+top column chosen since (runs/11) makes it 888.678 x 205.2 um (182,357 um2).
 
-The tile is routed with no router violations and has a GDS and a whole
-`signoff run` in both modes (runs/07). Its misses are in `signoff/pending`: a
-clock buffer placed upside down in its row shorts the rails, 38 scan-enable
-pins are over the slew limit, and one input path misses setup by 1 ps. A
-repair stage on the extracted route (`make tile-eco`) turns the buffer and
-repairs the rest; its run had not converged when these records were written
-(runs/09).
+The tile has been rebuilt at 95.31 um and routed with no router violations
+(runs/11). Its whole `signoff run` in both modes fails on hold (-5.1 ps at
+FF) and is open on a clock root buffer that stands upside down in its row,
+and on 10 pins up to 6 ps over the slew limit. Each miss is in
+`signoff/pending` with its figure. The repair stage that turns the buffer and
+repairs slew and hold on the extracted route was still routing when the
+records were written.
 
-The top has been routed through two detailed-route passes against the
-routed tile's views. It has 6,268 router violations left, 5,934 of them in
-the dense west column, and no antenna net (runs/09). Its repair stage and
-sign-off run were not reached. It was finished without that stage
-into a GDS, on which the flow reads -62.7 ps of setup at SS and -4.0 ps of
-hold at FF.
+The top has had its first whole `signoff run` in both modes (runs/11), on
+the layout of runs/09, which was finished without its repair stage. It fails
+in 11 checks and is open in one, and each miss is listed in `signoff/pending`.
+The main causes are the dense west column (router violations, deck markers,
+shorts), synthesis recoding state machines (the netlist no longer pairs with
+the RTL), trunk buffers turned the wrong way in their rows, and an unfixed
+clock branch root. Each has a change in the flow since, which has not yet been
+routed. The top has not been rebuilt on the new tile.
 
 ## Targets and measured figures
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty, hold at FF with 8 ps. Tile figures come from the routed tile of
-commit `04af70d` (runs/07), top figures from the runs of commits `f0e2df0`
-to `a0c289b` (runs/09), unless the row says otherwise.
+uncertainty, hold at FF with 8 ps. Tile figures come from the tile rebuilt at
+95.31 um (commit `5ecf611`, runs/11) and judged by `signoff run`, top figures
+from the top of runs/09 (commits `f0e2df0` to `a0c289b`) and its sign-off run
+in runs/11, unless the row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 25,154 cycles | same run |
-| core clock, tile | 1.0 GHz at SS | worst setup -1.0 ps (one input path), hold 0.0 ps at FF, extracted | runs/07 |
-| core clock, top | 1.0 GHz at SS | -62.7 ps extracted without the repair stage (pending-entry clock gate enable), hold -4.0 ps at FF; -34.0 ps at global route | runs/09 |
+| core clock, tile | 1.0 GHz at SS | setup +8.0 ps at SS, hold -5.1 ps at FF (57 input endpoints), without the repair stage | runs/11 |
+| core clock, top | 1.0 GHz at SS | setup -62.7 ps (a pending-entry clock gate's enable), hold -5.1 ps at FF, without the repair stage | runs/11 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
 | top cells | 17,000 to 20,000 planned, 34,000 locked | 44,517 synthesized, 50,322 placed | `make top-synth`, runs/09 |
-| tile utilization | 58% | 58.0% of the scan netlist at the floorplan, 63.3% routed | runs/07 |
-| SLVT share | at most 28% | tile 19.6% routed, top 17.9% placed | runs/07, runs/09 |
-| hold buffers | under 8% of cell area | tile 1.75% (89.5 um2); top not measured | runs/06 |
-| channels | at most 10 um | 6.372 um, centre 7.56 um | runs/03 |
-| outline | about 4 : 1 | 848.34 x 197.1 um in this pass; 877.014 x 205.2 um declared | runs/09, runs/10 |
-| tile insertion and skew | 250 ps budget | 241.9 to 324.9 ps, skew 83.1 ps (port driven by BUFx2) | runs/07 |
-| top trunk | 320 ps budget | tile pins at 466.0 to 468.4 ps, estimated after the tree | runs/09 |
-| insertion, flat | 595 ps, skew 100 ps | about 749 ps at the tile flops by estimate, not measured flat | runs/09 |
-| adjacent tiles | within 20 ps | tile pins within 2.4 ps, estimated | runs/09 |
-| static IR drop | 1% tile, 2% top | not measured: the tile grid check failed on one flipped cell | runs/07 |
+| tile utilization | 58% | 57.5% routed | runs/11 |
+| SLVT share | at most 28% | tile 19.6%, top 20.2% routed | runs/11 on runs/07 and runs/09 |
+| hold buffers | under 8% of cell area | tile 1.75%, top 2.27% | runs/11 on runs/07 and runs/09 |
+| channels | at most 10 um | 26 channels, widest 7.56 um | runs/11 on runs/09 |
+| chain and drain wires | no jog, at most channel + 2 um | 1,204 of 6,958 nets with a jog, none too long | runs/11 on runs/09 |
+| outline | about 4 : 1 | 848.34 x 197.1 um routed; 888.678 x 205.2 um with the new tile and column (4.3 : 1) | runs/09, runs/11 |
+| tile insertion and skew | 250 ps budget | 228.8 to 313.8 ps, skew 85.0 ps (port driven by BUFx2) | runs/11 |
+| top trunk | 320 ps budget | tile pins at 466.0 to 468.4 ps after the tree | runs/09 |
+| insertion, flat | 595 ps, skew 100 ps | flat at SS: tile flops 634.9 to 687.4 ps, top flops 637.2 to 829.7 ps, skew 194.8 ps | runs/11 on runs/07 and runs/09 |
+| adjacent tiles | within 20 ps | mean tile latencies within 4.8 ps, flat | runs/11 on runs/07 and runs/09 |
+| tile-to-tile paths | setup and hold at both corners | all met flat: setup +210.5 ps at SS, hold +63.1 ps at FF | runs/11 on runs/07 and runs/09 |
+| static IR drop | 1% tile, 2% top | not measured: both grid checks find a net in pieces (one flipped cell in the tile, 14 trunk buffers at the top) | runs/11 |
 | coverage | 90% of lines and branches | 100% at both levels, 3 exclusions at the top | `make test-coverage` |
 
 ## Closed and open
@@ -67,29 +72,40 @@ Closed:
   size, tile and top testbenches, coverage at both levels (in CI).
 - RTL freeze (runs/10), after the reset stage was repeated per tile column.
 - Scan: flops are swapped at the floorplan and stitched after the tree into
-  4 tile chains and the top's chains 8 and 9; the scan shift simulation
-  passes on the routed tile (4 chains, lengths 1,444 and 1,445).
-- The tile's flow to GDS and its whole sign-off run in both modes.
+  4 tile chains and the top's chains 8 and 9. The scan shift simulation
+  passes on the tile routed at 95.31 um (4 chains of 1,444 and 1,445 flops).
+- The tile at its declared size to GDS, and its whole sign-off run in both
+  modes (runs/11).
+- The top to GDS and its first whole sign-off run in both modes (runs/11),
+  with every miss listed.
 - A repair stage between route and finish at both levels (`flow/eco.tcl`).
-- The project's own checks for `make signoff`: scan shift and reset
-  simulations, SLVT share, hold buffers, utilization, channels, chain and drain
-  wires, IR split, clock-path slew, flat insertion, skew and timing.
+- The project's own checks for `make signoff`. Run on the routed pair of
+  runs/07 and runs/09: SLVT share, hold buffers and channels pass, and the
+  four-state reset simulation passes on the tile RTL, the tile netlist and the
+  top netlist. Utilization passes on the new tile.
 
 Open:
 
-- The tile's sign-off misses, each in `signoff/pending` with its figure,
-  until the repair stage's run is finished and signed off again.
-- The tile is at 63.3% utilization routed, over the 58% target. The
-  declared outline sizes the tile for 58%, and the next pass rebuilds it.
-- The top's 6,268 router violations (the column needs more room), its
-  repair stage, sign-off run and the project checks that need its final files.
-- The clock insertion is about 150 ps over the 595 ps cap by estimate: the
-  trunk stages are slower than planned.
-- The weight inputs reach the tiles 34 ps late at global route: their budget
-  is taken from the column's mean clock arrival, which lies on a gated branch
-  after the tiles' flops.
-- `make signoff` has not run end to end from a clean checkout: the stages
-  were run one at a time in one build folder (runs/09).
+- The tile's misses in `signoff/pending`: the upside-down root buffer, hold
+  at FF and 10 pins over the slew limit. The repair stage's run had not
+  finished.
+- The top's misses in `signoff/pending`, from the top of runs/09. The changes
+  that answer them (wider column, synthesis without FSM recoding, fixed cells
+  turned to their rows, the reset branch matched on its own, the SDC read
+  afresh for timing repair) were tried only on a trial top up to the tree.
+- The top is not rebuilt on the 95.31 um tile. Its outline grows to
+  888.678 um with the wider column, past the 877.014 um declared at the freeze.
+- Flat insertion is 829.7 ps at the top's own flops and 687.4 ps at the
+  tiles' flops, over the 595 ps cap, with 194.8 ps of skew.
+- Chain and drain nets: 1,204 of 6,958 have a jog in the channel; the cause
+  is not found.
+- The top's scan shift simulation and the IR split have not run on a matching
+  pair of final layouts.
+- `make signoff` has not run end to end from a clean checkout. Detailed
+  routing alone took 170 minutes at the tile and 173 minutes for two passes at
+  the top, so the whole run does not fit one working session yet.
+- The top's `lvs` reports every tile row's n-well as having no tap, which
+  the tile's own run on the same GDS does not. It stands as a `tool:` row.
 
 ## Using it
 
