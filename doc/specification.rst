@@ -382,9 +382,11 @@ multi-bit jump, and a register read never waits on the clk domain.
 Floorplan
 ---------
 
-The outline is a rectangle of about 787 x 190 um, fixed at RTL freeze from
-the first placed tile. It holds two rows of eight tiles with the top's logic
-in a column at the west end.
+The outline is a rectangle, about 787 x 190 um by the estimates below. At
+RTL freeze it was declared as 877.014 x 205.2 um from the routed tile. The
+top column was then widened for routing, which makes it 888.678 x 205.2 um
+(182,357 um^2, 4.3 : 1). It holds two rows of eight tiles with the top's
+logic in a column at the west end.
 
 Tile size
 ~~~~~~~~~
@@ -400,29 +402,30 @@ flop count and an average size for the rest of the logic.
     core    4,460 / 0.58                                    = 7,690 um^2
     side    sqrt(7,690) = 87.7 um, rounded up to 326 rows of 0.27 um = 88.02 um
 
-The measured figures replace the estimates once the first placement has run.
+The tile is now sized from the measured scan netlist instead, grown by the
+9.16% that the first routed tile added, so that the routed cells fill 58%.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - estimate
-     - from the first placement
+     - measured
    * - tile cells
      - 24,000
-     - not yet measured
+     - 30,841 synthesized
    * - tile cell area
      - 4,460 um^2
-     - not yet measured
+     - 4,715.6 um^2 scan netlist, 5,070.9 um^2 routed
    * - tile side
      - 88.02 um
-     - not yet measured
+     - 95.31 um (94.23 um core, 349 rows)
    * - tile utilization
      - 57.5%
-     - not yet measured
+     - 57.5% routed
    * - top cells
      - 20,000
-     - not yet measured
+     - 44,517 synthesized
 
 Outline
 ~~~~~~~
@@ -438,8 +441,10 @@ and south edges have 3 um strips of rows for the weight-port buffers.
     aspect  787.2 / 190.0                       = 4.1 : 1
 
 The top column is 35 um x 190 um (6,650 um^2). At about 20,000 cells and an
-estimated 0.18 um^2 per cell it would be near 54% full, and it is resized
-from the first synthesis of the top. The port registers sit along the west
+estimated 0.18 um^2 per cell it would be near 54% full. It is sized from the
+top's synthesized cells instead: at 42% of 6,282 um^2 it is 73.278 um wide,
+after a column at 50% left its cells at 80 to 97% in places and did not
+route. The port registers sit along the west
 edge, and the chain heads and the combine sit on the column's east side next
 to tiles 0 and 8.
 

@@ -11,7 +11,7 @@ Top sign-off run
 
 ``signoff run signoff/sapphirine_moe.toml -j 6 --record`` ran on the top
 finished without its repair stage (runs/09) and the tile of runs/07. It took
-10,026 s, 6,400 s of it in the deck, which ran on 340 of the die's 1,700
+10,026 s, most of it in the deck, which ran on 340 of the die's 1,700
 windows. The verdict::
 
   SIGNOFF FAIL sapphirine_moe (not signed off): 17 passed; failed: rtl,
@@ -34,9 +34,10 @@ parasitics, sdc, constrained and exceptions passed. Each miss has a row in
   15 reserved write data bits. Both are listed now, and ``signoff run --only
   crossings,structure`` passes (5 of 5 and 7 of 7).
 - **grid, ir.** 14 trunk buffers stood upside down in their rows, so their
-  rails met the opposite supply: the trunk script took the orientation from
-  the row's parity in the column, which the channel rows do not share. Fixed
-  cells now take their row's orientation.
+  rails met the opposite supply. The trunk script set each buffer's location
+  and then its orientation, and ``setOrient`` moves the origin by a row (see
+  the tile below), so a buffer turned MX landed one row lower. Fixed cells
+  now take their row's orientation with the location set after it.
 - **clocks, electrical.** The column reset copies' branch root was left
   PLACED, and the tree builder moved it 450 um east (slew 815.6 ps at its
   input, 121.3 ps at TT on the copies' clock pins). The root is FIRM now.
@@ -89,8 +90,8 @@ the new tile.
    * - reset X
      - pass on the tile RTL, the tile netlist and the top netlist
 
-The jogs are in the channel. The router leaves the pin's M6 track for one two
-tracks away, through two M5 stubs, on about 82 of the 497 nets of each
+The jogs are in the channel. The router leaves the pin's M6 track for the
+track two pitches away, through two M5 stubs, on about 82 of the 497 nets of each
 channel, though nothing else lies on the straight track there. The cause is
 not yet found.
 
@@ -161,18 +162,22 @@ signoff/moe_tile.toml -j 5 --record`` judged it in 1,678 s::
      - 17.47 mW
      - 17.18 mW
 
-The clock root buffer is upside down again. The tree script put it in the
-second row (y 0.81 um) turned for that row, but the database after the tree
-has it in the first row (y 0.54 um), still turned for the second, so its
-rails meet the opposite supply. The tree stage now checks every cell against
-its row after the tree, at both levels, with the same procedure that the
-repair stage uses.
+The clock root buffer is upside down again, in the first row (y 0.54 um)
+turned MX for the second. The tree script set its location in the second row
+(y 0.81 um) and then its orientation, and OpenDB's ``setOrient`` moves the
+origin: a cell at y 0.81 um turned MX lands at y 0.54 um. The same happened to
+the top's trunk buffers, and to every cell that the repair stage turned. The
+scripts now set the orientation first, or the location again after it. The
+row check (``turn_to_rows`` in ``flow/common.tcl``) runs in the repair stage
+and after each tree. On this tile's database it turns the root buffer to R0
+and leaves it at y 0.54 um.
 
 The repair stage then ran on the route (8 threads). It changed 228 cells and
 routed 2,006 nets again (the neighbourhood is now 0.5 um instead of 2 um),
 and its route went from 5,843 violations after the first pass to 1,958 at
-90% of the second, 40 minutes a pass. It had not finished when this record
-was written.
+90% of the second, 40 minutes a pass. It was stopped there once the
+``setOrient`` fault was found, since it had turned the root buffer with the
+old code, which moves it a row.
 
 Trial top on the wider column
 -----------------------------
@@ -199,8 +204,8 @@ The trial's tree stage first showed setup -114.7 ps on 1,838 endpoints,
 all from input ports. The SDC's port budgets count from a reference register
 that it takes at the mean clock arrival when it is read. Read before the
 delay matching, it took a column reset copy, which the matching then moved
-to 867.7 ps while the column's flops were matched to 747.0 ps. The tree stage
-now reads the SDC again after matching, and setup came to +0.7 ps.
+to 867.7 ps while the column's flops were matched to 747.0 ps. Read again
+after matching, setup came to +0.7 ps.
 
 Hold then missed by 58.5 ps on 1,601 endpoints, and repair stopped at its 8%
 buffer cap. The misses are shift paths from plain flops into flops behind
@@ -213,15 +218,74 @@ neighbours at FF. Two changes followed:
 - The gate branch is matched by its latest gate, and every other gate gets
   delay buffers in front of its clock pin for its own shortfall.
 
-TRIAL_GATE_PLACEHOLDER
+The gate branch did not pay. The four trials up to this point gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setup after repair (ps)
+     - hold endpoints before repair
+     - hold buffers
+     - hold after repair (ps)
+   * - gates on the column's tree, SDC read before matching
+     - -114.7
+     - 557
+     - 2,000
+     - +3.3
+   * - the same, SDC read again after matching, same session
+     - +0.7
+     - 1,601
+     - 4,588 (8% cap)
+     - -58.5
+   * - gate branch and gate delays, SDC read twice
+     - +4.1
+     - 1,939
+     - 4,645 (8% cap)
+     - -42.0
+   * - gate branch and gate delays, SDC read in a new session
+     - -0.2
+     - 1,968
+     - 4,644 (8% cap)
+     - -42.0
+
+Read a second time in one session, the SDC worsened hold at the ports by
+31 ns in total (-2.1 against -33.4 ns on one database), which is why repair
+now runs in a session of its own. In that fresh session the reference
+register is a column flop at 749.3 ps, as intended. The gate delays matched
+each gate's mean to within 10 to 20 ps at SS, but they are chains of
+buffers, whose delay falls more from SS to FF than that of the column tree's
+long leaf wires: at FF the fork's gated flops came to 428 ps against 534 ps
+at a plain flop beside them, and hold got worse. The gate branch and the gate
+delays were taken out again. The column's flops, gated ones included, are
+matched as one group as before, and only the reset copies keep a branch and a
+delay chain of their own.
+
+The last trial ran the scripts as committed (the column's flops matched as
+one group, the reset copies on their own chain, repair in a session of its
+own): setup -3.3 ps, and hold still -54.9 ps after repair stopped at the 8%
+cap (1,664 endpoints before repair, 4,587 buffers). So the good hold of the
+first trial came from its late port reference, which made every input
+arrive late. The misses that remain end at the 256 flops behind the fork's
+data gate, which see the clock about 130 ps after their neighbours at FF: scan
+hops from neighbouring flops, and the queue entries' data into
+``u_fork.chain_data``. Their gate needs an earlier clock (a tap on the column
+root's delay chain, for example), and the chain stitching should cross
+between a late branch and an early one as few times as it can. Neither is
+done yet.
 
 Not run
 -------
 
-- The top was not routed again: the trial stopped after the tree stage.
-- The tile of this pass has no sign-off run on its repair stage's output, and
-  the top of runs/09 was not rebuilt on it.
-- The mutant check was not run again after the bench change below.
+- The top was not routed again: the trial stopped after the tree stage, and
+  its trunk buffers were placed by the scripts before the ``setOrient`` fix.
+- The tile has no repair stage output and no sign-off run on one, and the top
+  was not rebuilt on the new tile.
+- The top's scan shift simulation and the IR split (no matching pair of final
+  layouts, no IR figure at either level).
+- The mutant check was not run again after the bench change below; CI runs
+  it.
+- ``make signoff`` from a clean checkout.
 
 Mutant survivors
 ----------------

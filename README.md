@@ -93,6 +93,9 @@ Open:
   that answer them (wider column, synthesis without FSM recoding, fixed cells
   turned to their rows, the reset branch matched on its own, the SDC read
   afresh for timing repair) were tried only on a trial top up to the tree.
+- Hold after the top's tree: in the trial, the 256 flops behind the fork's
+  data gate are clocked about 130 ps after their neighbours at FF, and hold
+  repair stops at its 8% cap (-54.9 ps).
 - The top is not rebuilt on the 95.31 um tile. Its outline grows to
   888.678 um with the wider column, past the 877.014 um declared at the freeze.
 - Flat insertion is 829.7 ps at the top's own flops and 687.4 ps at the
