@@ -170,7 +170,9 @@ the top's trunk buffers, and to every cell that the repair stage turned. The
 scripts now set the orientation first, or the location again after it. The
 row check (``turn_to_rows`` in ``flow/common.tcl``) runs in the repair stage
 and after each tree. On this tile's database it turns the root buffer to R0
-and leaves it at y 0.54 um.
+and leaves it at y 0.54 um. The tree stage, run again on the same placement
+with the fix, puts the root buffer at y 0.81 um turned MX in its MX row, and
+the row check then finds nothing to turn.
 
 The repair stage then ran on the route (8 threads). It changed 228 cells and
 routed 2,006 nets again (the neighbourhood is now 0.5 um instead of 2 um),
