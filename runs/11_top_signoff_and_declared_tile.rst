@@ -18,7 +18,7 @@ windows. The verdict::
   structure, crossings, grid, ir, drc, lvs, slack, clocks, electrical,
   levels; open: routing
 
-Bench (16 runs), coverage, mutants, gate simulation, equivalence with the
+Bench (16 of 16 items), coverage, mutants, gate simulation, equivalence with the
 synthesized netlist, placement, macros, power (299.9 mW), corners,
 parasitics, sdc, constrained and exceptions passed. Each miss has a row in
 ``signoff/pending``. The causes:
