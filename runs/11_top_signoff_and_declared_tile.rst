@@ -125,7 +125,11 @@ including the global placement density of 0.70.
      - 9, 184
      - 8, 170
 
-The larger core barely changed the router's work. In 5 um bins after the
+The larger core barely changed the router's work. A first pass run again
+alone from the global route, with its report kept, left 11,105 markers:
+3,704 rechecks, 3,003 Lef58EolKeepOut, 1,790 spacing and 1,526 shorts, 44%
+of them on M2. By x they peak at 10 to 30 um and 70 to 80 um, which are the
+accumulator columns. In 5 um bins after the
 tree, most of the core sits at 55 to 80%, but the accumulator columns reach
 86 to 94%. A placement at a density of 0.62 (from the same power grid, not
 taken further) left no bin over 75%, and the flow now places at 0.62.
