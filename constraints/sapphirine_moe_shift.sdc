@@ -63,8 +63,8 @@ set_input_delay {*}$config -min 0 [get_ports cfg_rst_n]
 
 # SCAN
 # Chain 9 runs through the cfg_clk flops, so its ports belong to cfg_clk.
-# Chains 0 to 7 leave the far east tiles and cross the whole outline to the
-# west edge, so scan_out keeps 300 ps outside and leaves the rest inside.
+# Chains 0 to 7 run through the tiles and end on a clk flop beside their
+# scan_out port, which the layout stitches in; scan_out keeps 300 ps outside.
 set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 set_input_delay {*}$core -max 500 $core_scan_in

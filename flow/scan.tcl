@@ -225,6 +225,68 @@ proc scan_remove_dead_tie {net} {
   odb::dbNet_destroy $net
 }
 
+# CHAIN END IN THE COLUMN
+# A chain that runs through the tiles leaves the last one on a tile pin far
+# from its scan output. The port's output buffer sits at the port, and the
+# net into it is handed to the SI of a flop near the port, whose QN then
+# drives the buffer, so the port is timed from that flop in every mode.
+proc scan_end_on_flop {out_port flop} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $out_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no net on port $out_port"
+  }
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+    error "$out_port is driven by [expr {$buffer eq "" ? "nothing" : [$buffer getName]}], not an output buffer"
+  }
+  set input [$buffer findITerm A]
+  set chain_net [$input getNet]
+  set si [$flop findITerm SI]
+  set old_net [$si getNet]
+  $si disconnect
+  $si connect $chain_net
+  scan_remove_dead_tie $old_net
+  set qn [$flop findITerm QN]
+  if {[$qn getNet] eq "NULL"} {
+    $qn connect [odb::dbNet_create $block "[$flop getName]_scan_q"]
+  }
+  $input disconnect
+  $input connect [$qn getNet]
+}
+
+# The flop of the given list nearest to the port's output buffer.
+proc scan_flop_near_port {out_port flops} {
+  set block [ord::get_db_block]
+  set buffer ""
+  foreach iterm [[[$block findBTerm $out_port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq ""} {
+    error "nothing drives $out_port"
+  }
+  lassign [scan_centre $buffer] port_x port_y
+  set best ""
+  foreach flop $flops {
+    lassign [scan_centre $flop] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no flop left for $out_port"
+  }
+  return $best
+}
+
+# A chain is {index in_port out_port flops}, stitched here from its input
+# port, or {index in_port out_port flops tiles}, whose tiles' chains already
+# run in series from the input port and which ends on its one flop here.
 proc scan_stitch {chains json} {
   set tie_net [[ord::get_db_block] findNet scan_tie_low]
   if {$tie_net ne "NULL"} {
@@ -234,7 +296,18 @@ proc scan_stitch {chains json} {
   puts $file "{\"chains\": \["
   set chain_index 0
   foreach chain $chains {
-    lassign $chain index in_port out_port flops
+    lassign $chain index in_port out_port flops tiles
+    if {$tiles ne ""} {
+      if {[llength $flops] != 1} {
+        error "chain $index through the tiles takes one flop at its end, not [llength $flops]"
+      }
+      scan_end_on_flop $out_port [lindex $flops 0]
+      set names [lmap flop $flops {format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$flop getName]]}]
+      puts $file "  {\"index\": $index, \"in\": \"$in_port\", \"out\": \"$out_port\", \"tiles\": $tiles,"
+      puts $file "   \"flops\": \[[join $names {, }]\]}[expr {[incr chain_index] < [llength $chains] ? "," : ""}]"
+      puts "scan chain $index: $in_port through $tiles tiles to [[lindex $flops 0] getName] and $out_port"
+      continue
+    }
     set previous [scan_port_net $in_port]
     foreach flop $flops {
       set si [$flop findITerm SI]

@@ -12,6 +12,11 @@ export TILE_HOLD_MARGIN   := 5
 # the margin stays at 5 ps there. The repair stage on extracted parasitics,
 # whose reroute of 2,434 nets did not converge, repairs to 2 ps only.
 TILE_ECO_HOLD_MARGIN      := 2
+# Most of that fall is at the registers behind the input ports, whose budgets
+# count from the register nearest the mean clock arrival, picked again in
+# each session. Those registers' clock pins get 20 ps of hold uncertainty, 12
+# ps over the SDC's 8 ps, while the tree and global route stages repair hold.
+export TILE_INPUT_HOLD_UNCERTAINTY := 20
 
 .PHONY: tile-cts tile-route tile-eco tile-final
 
@@ -44,7 +49,7 @@ TILE_STAGE_ENV = STAGE_DIR=$(TILE_DIR) STAGE_DESIGN=moe_tile STAGE_SDC=$(TILE_SD
                  STAGE_ROUTE_ADJUSTMENT="$(TILE_ROUTE_ADJUSTMENT)" \
                  STAGE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) STAGE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
                  STAGE_GRT_SETUP_FLOOR=$(TILE_GRT_SETUP_FLOOR) STAGE_GRT_HOLD_FLOOR=$(TILE_GRT_HOLD_FLOOR) \
-                 STAGE_DRT_END_ITER=$(TILE_DRT_END_ITER)
+                 STAGE_DRT_END_ITER=$(TILE_DRT_END_ITER) STAGE_INPUT_HOLD_UNCERTAINTY=$(TILE_INPUT_HOLD_UNCERTAINTY)
 
 $(TILE_DIR)/6_route.stamp: FORCE | $(TILE_DIR)/5_cts.odb
 	$(call tile_stamp,$(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/common.tcl flow/route.tcl flow/tile_back.mk,)

@@ -46,7 +46,29 @@ foreach flop [scan_flops] {
   }
   dict lappend domains $root $flop
 }
+# Chains 0 to 7 run through eight tiles each and leave the far east tile
+# about 800 um from their scan outputs at the west edge. Each ends on the clk
+# flop nearest its port's output buffer, which then leaves chain 8, so that
+# the port is timed from a flop beside it rather than across the die.
 set chains {}
+set clk_flops {}
+foreach flop [dict get $domains clk] {
+  if {![string match *_sync.meta* [string map {\\ {}} [$flop getName]]]} {
+    lappend clk_flops $flop
+  }
+}
+set end_flops {}
+for {set index 0} {$index < 8} {incr index} {
+  set flop [scan_flop_near_port "scan_out\[$index\]" $clk_flops]
+  set clk_flops [lsearch -all -inline -not -exact $clk_flops $flop]
+  lappend end_flops $flop
+  lappend chains [list $index "scan_in\[$index\]" "scan_out\[$index\]" [list $flop] 8]
+}
+set remaining {}
+foreach flop [dict get $domains clk] {
+  if {$flop ni $end_flops} { lappend remaining $flop }
+}
+dict set domains clk $remaining
 foreach {index clock} {8 clk 9 cfg_clk} {
   set order [scan_serpentine [dict get $domains $clock] $band 1]
   set last [expr {[llength $order] - 1}]

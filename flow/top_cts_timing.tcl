@@ -23,7 +23,14 @@ estimate_parasitics -placement
 
 # SETUP AT SS, HOLD AT FF
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 8} message]} {
+if {$::env(TOP_INPUT_HOLD_UNCERTAINTY) ne ""} {
+  set stopped [repair_hold_two_pass $::env(TOP_INPUT_HOLD_UNCERTAINTY) $::env(TOP_HOLD_MARGIN) -max_buffer_percent 8]
+} elseif {[catch {repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -max_buffer_percent 8} message]} {
+  set stopped [list $message]
+} else {
+  set stopped {}
+}
+foreach message $stopped {
   puts "hold repair stopped: $message"
 }
 detailed_placement

@@ -57,9 +57,9 @@ reason = "CONFIG has fields at bits 5:0, 13:8 and 20:16 only, and no other regis
 
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # Reset and scan ports get the result interface's 500 ps on clk and the
-# register port's 1.6 ns on cfg_clk, except scan_out. Its chains end at the
-# far east tiles, so it keeps 100 ps outside in func (only the tester reads
-# it, in shift) and 300 ps in shift. Shift keeps every functional budget,
+# register port's 1.6 ns on cfg_clk, except scan_out, which keeps 100 ps
+# outside in func (only the tester reads it, in shift) and 300 ps in shift.
+# Each chain ends on a flop beside its port. Shift keeps every functional budget,
 # since the tester drives the same pins at 10 ns.
 
 [[timing.port]]

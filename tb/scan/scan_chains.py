@@ -38,8 +38,11 @@ def module_cells(path, module):
     return cells
 
 
-def read_chains(path, indices, cells):
-    """Length of every chain in the file, after checking it against the cells."""
+def read_chains(path, indices, cells, tile_lengths=None):
+    """Length of every chain in the file, after checking it against the cells.
+
+    At the top, chains 0 to 7 run through TILES_PER_CHAIN tiles and then the
+    flops that the file lists; tile_lengths gives each tile chain's length."""
     try:
         with open(path) as handle:
             chains = json.load(handle)["chains"]
@@ -57,7 +60,13 @@ def read_chains(path, indices, cells):
         if chain.get("in") != f"scan_in[{index}]" or chain.get("out") != f"scan_out[{index}]":
             fail(f"chain {index} runs from {chain.get('in')} to {chain.get('out')}")
         flops = [name.replace("\\", "") for name in chain.get("flops", [])]
-        if not flops:
+        through_tiles = tile_lengths is not None and index < 2 * TILE_CHAINS
+        tiles = chain.get("tiles", 0)
+        if through_tiles and tiles != TILES_PER_CHAIN:
+            fail(f"chain {index} runs through {tiles} tiles, expected {TILES_PER_CHAIN}")
+        if not through_tiles and tiles:
+            fail(f"chain {index} runs through {tiles} tiles, expected none")
+        if not flops and not tiles:
             fail(f"chain {index} has no flop")
         if "length" in chain and chain["length"] != len(flops):
             fail(f"chain {index} gives length {chain['length']} but lists {len(flops)} flops")
@@ -71,6 +80,8 @@ def read_chains(path, indices, cells):
             if not cell.startswith("SDFH"):
                 fail(f"chain {index} lists {name}, a {cell}")
         lengths[index] = len(flops)
+        if through_tiles:
+            lengths[index] += tiles * tile_lengths[index % TILE_CHAINS]
 
     # Full scan: every flop of the module must be on a chain.
     loose = sorted(name for name, cell in cells.items() if SEQUENTIAL.match(cell) and name not in seen)
@@ -101,9 +112,7 @@ def main():
         tiles = sum(1 for cell in cells.values() if cell == "moe_tile")
         if tiles != 2 * TILES_PER_CHAIN:
             fail(f"the top netlist has {tiles} moe_tile instances")
-        lengths = read_chains(arguments.chains, [8, 9], cells)
-        for index in range(2 * TILE_CHAINS):
-            lengths[index] = TILES_PER_CHAIN * tile_lengths[index % TILE_CHAINS]
+        lengths = read_chains(arguments.chains, range(2 * TILE_CHAINS + 2), cells, tile_lengths)
 
     os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
     with open(arguments.output, "w") as output:
