@@ -71,12 +71,7 @@ global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(STAGE_SETUP_MARGIN) -repair_tns 100
-if {[info exists ::env(STAGE_INPUT_HOLD_UNCERTAINTY)] && $::env(STAGE_INPUT_HOLD_UNCERTAINTY) ne ""} {
-  set stopped [repair_hold_two_pass $::env(STAGE_INPUT_HOLD_UNCERTAINTY) $::env(STAGE_HOLD_MARGIN) -max_buffer_percent 8]
-  if {[llength $stopped]} { error "hold repair stopped: [join $stopped {; }]" }
-} else {
-  repair_timing -hold -hold_margin $::env(STAGE_HOLD_MARGIN) -max_buffer_percent 8
-}
+repair_timing -hold -hold_margin $::env(STAGE_HOLD_MARGIN) -max_buffer_percent 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_timing.rpt

@@ -14,9 +14,13 @@ export TILE_HOLD_MARGIN   := 5
 TILE_ECO_HOLD_MARGIN      := 2
 # Most of that fall is at the registers behind the input ports, whose budgets
 # count from the register nearest the mean clock arrival, picked again in
-# each session. Those registers' clock pins get 20 ps of hold uncertainty, 12
-# ps over the SDC's 8 ps, while the tree and global route stages repair hold.
-export TILE_INPUT_HOLD_UNCERTAINTY := 20
+# each session. A value here gives those registers' clock pins that much
+# hold uncertainty (SI left out) while the tree stage repairs hold. At 20 ps
+# the tree stage ended with setup +17.5 ps and 2.1% hold buffer area, but the
+# global route stage's hold repair then stopped on an internal error of the
+# incremental global route (GRT-0183, then GRT-0171 on a second try) in three
+# runs (runs/13), so it is empty: the tile repairs with the SDC's alone.
+export TILE_INPUT_HOLD_UNCERTAINTY :=
 
 .PHONY: tile-cts tile-route tile-eco tile-final
 
@@ -49,7 +53,7 @@ TILE_STAGE_ENV = STAGE_DIR=$(TILE_DIR) STAGE_DESIGN=moe_tile STAGE_SDC=$(TILE_SD
                  STAGE_ROUTE_ADJUSTMENT="$(TILE_ROUTE_ADJUSTMENT)" \
                  STAGE_SETUP_MARGIN=$(TILE_SETUP_MARGIN) STAGE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) \
                  STAGE_GRT_SETUP_FLOOR=$(TILE_GRT_SETUP_FLOOR) STAGE_GRT_HOLD_FLOOR=$(TILE_GRT_HOLD_FLOOR) \
-                 STAGE_DRT_END_ITER=$(TILE_DRT_END_ITER) STAGE_INPUT_HOLD_UNCERTAINTY=$(TILE_INPUT_HOLD_UNCERTAINTY)
+                 STAGE_DRT_END_ITER=$(TILE_DRT_END_ITER)
 
 $(TILE_DIR)/6_route.stamp: FORCE | $(TILE_DIR)/5_cts.odb
 	$(call tile_stamp,$(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/common.tcl flow/route.tcl flow/tile_back.mk,)

@@ -58,7 +58,14 @@ set hold_margin  $::env(TILE_HOLD_MARGIN)
 set area_before_repair [cell_area]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set area_before_hold [cell_area]
-foreach message [repair_hold_two_pass $::env(TILE_INPUT_HOLD_UNCERTAINTY) $hold_margin -max_buffer_percent 8] {
+if {$::env(TILE_INPUT_HOLD_UNCERTAINTY) ne ""} {
+  set stopped [repair_hold_two_pass $::env(TILE_INPUT_HOLD_UNCERTAINTY) $hold_margin -max_buffer_percent 8]
+} elseif {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 8} message]} {
+  set stopped [list $message]
+} else {
+  set stopped {}
+}
+foreach message $stopped {
   puts "hold repair stopped: $message"
 }
 set area_after_hold [cell_area]

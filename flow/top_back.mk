@@ -9,10 +9,11 @@ export TOP_MATCH_CELL     := BUFx4_ASAP7_75t_SL
 export TOP_MATCH_STEP_PS  := 20
 export TOP_SETUP_MARGIN   := 10
 export TOP_HOLD_MARGIN    := 5
-# The tile repairs the hold of its input registers with 12 ps more
-# uncertainty (tile_back.mk). At the top the same 20 ps put hold buffers in
-# front of res_ready's fanout, whose 500 ps input budget then missed setup by
-# 26.5 ps after the tree (runs/13), so the top repairs with the SDC's alone.
+# A value gives the registers behind the input ports that much hold
+# uncertainty while the tree stage repairs hold (tile_back.mk). At 20 ps it
+# put hold buffers in front of res_ready's fanout, whose 500 ps input budget
+# then missed setup by 26.5 ps after the tree on a trial (runs/13), so the
+# top repairs with the SDC's alone.
 export TOP_INPUT_HOLD_UNCERTAINTY :=
 # Detailed routing stops after its passes 0 and 1 (-droute_end_iter 1 runs
 # both), and the repair stage goes on from there with two more. Each pass
@@ -35,7 +36,7 @@ TOP_STAGE_ENV = $(TOP_ENV) STAGE_DIR=$(TOP_DIR) STAGE_DESIGN=sapphirine_moe STAG
                 STAGE_ROUTE_ADJUSTMENT="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1" \
                 STAGE_SETUP_MARGIN=$(TOP_SETUP_MARGIN) STAGE_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                 STAGE_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) STAGE_GRT_HOLD_FLOOR=0 STAGE_DRT_END_ITER=$(TOP_DRT_END_ITER) \
-                STAGE_PIN_ACCESS=0 STAGE_INPUT_HOLD_UNCERTAINTY=$(TOP_INPUT_HOLD_UNCERTAINTY) \
+                STAGE_PIN_ACCESS=0 \
                 MACRO_LIB_SS=$(TOP_VIEWS)/moe_tile_SS.lib MACRO_LIB_FF=$(TOP_VIEWS)/moe_tile_FF.lib \
                 MACRO_LEF=$(TOP_VIEWS)/moe_tile.lef MACRO_GDS=$(TILE_DIR)/6_final.gds
 
