@@ -1,5 +1,6 @@
 # TOP BACK END SETTINGS
-TOP_BACK_THREADS := 10
+# Routes repeat exactly only at one thread count; the tile takes the other 8.
+TOP_BACK_THREADS := 7
 TOP_BACK_OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_BACK_THREADS)
 
 export TOP_TRUNK_CELL     := BUFx16f_ASAP7_75t_SL
@@ -15,10 +16,11 @@ export TOP_HOLD_MARGIN    := 5
 # then missed setup by 26.5 ps after the tree on a trial (runs/13), so the
 # top repairs with the SDC's alone.
 export TOP_INPUT_HOLD_UNCERTAINTY :=
-# Detailed routing stops after its passes 0 and 1 (-droute_end_iter 1 runs
-# both), and the repair stage goes on from there with two more. Each pass
-# walks the whole die, about an hour at 10 threads.
-TOP_DRT_END_ITER  := 1
+# Detailed routing stops after its pass 0 (-droute_end_iter 0), and the
+# repair stage goes on from there with two more. At 7 threads pass 0 took
+# 95 minutes and left 22,463 violations, and pass 1 reached 10% in 20
+# minutes (runs/13), so two passes no longer fit in one stage of a session.
+TOP_DRT_END_ITER  := 0
 # The reset net to the far tiles 7 and 15 is 32 ps short at global route
 # against the routed tile's views, and the route goes on with that miss listed
 # rather than stopping there. Every other path is within 2 ps.
