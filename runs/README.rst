@@ -165,6 +165,26 @@ Runs
      - 0 (e)
      - not run
      - see runs/12
+   * - 13 top through make, tile views of runs/12
+     - a72d4d8, b25b8c7
+     - top
+     - detailed route, pass 0
+     - +7.2 at global route
+     - 0
+     - +5.5 at global route
+     - 0
+     - 22,463 router violations after pass 0, 96% in the column
+     - 152,872 at global route
+   * - 13 tile repair stage, 2 ps hold margin
+     - 60445f5
+     - tile
+     - GDS after the repair stage, whole sign-off run
+     - +19.1 (extracted)
+     - 0
+     - +1.2 at FF
+     - 0
+     - 0 router violations; deck clean outside stock rules
+     - 5,086
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

@@ -9,7 +9,7 @@ to the output buffer. It is built as one tile (`moe_tile`, hardened once and
 placed 16 times in two rows) and a top (`sapphirine_moe`) with the router,
 queues, sequencer, combine and register block in a column at the west end.
 
-![top after global route: the west column, the trunk in the centre channel, 16 tile abstracts](runs/pictures/top_global_route.png)
+![top after detailed route pass 0 (runs/13): the west column, the trunk in the centre channel, 16 tile abstracts](runs/pictures/top_route.png)
 
 ![routed tile: weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
@@ -18,28 +18,34 @@ declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the wider
 top column chosen since (runs/11) makes it 888.678 x 205.2 um (182,357 um2).
 
 The tile has been placed again at a density of 0.62 and routed with no
-router violations (runs/12). Finished without its repair stage, its whole
-`signoff run` in both modes fails on hold alone: -8.3 ps at FF on 101
-inputs into the chain's skid register. Grid, routing, IR drop (0.32%), LVS,
-the deck and the electrical limits pass. The hold miss is in
-`signoff/pending` with its figure.
+router violations (runs/12), and its repair stage has now run on that route
+with a 2 ps hold margin and converged (runs/13). Its whole `signoff run` in
+both modes meets timing (setup +19.1 ps at SS, hold +1.2 ps at FF) and
+fails on clock pin slew alone: 4 of 5,778 clock pins at 60.3 to 62.0 ps at
+TT against 60 ps, after the repair stage's reroute. The run's `slack`
+verdict also failed on the hold row left in `signoff/pending`, which is
+removed. Grid, routing, IR drop, LVS, the deck and the electrical limits
+pass.
 
 The top has had one whole `signoff run` in both modes (runs/11), on the
 layout of runs/09, which was finished without its repair stage. It fails
 in 11 checks and is open in one, and each miss is listed in `signoff/pending`.
-Since then the flow has changed for each cause (runs/11, runs/12): a wider
-column, synthesis without FSM recoding and with the reset register kept
-apart from its copies, fixed cells turned to their rows, the column's flops
-kept in the column, its gated trees balanced, and its clock fed from the
-trunk beside tap 0. Built on the new tile's views, the top reaches the end of
-its tree stage with setup +3.6 ps and hold +3.0 ps (1,404 hold buffers). It
-has not been routed or judged by `signoff run` since.
+Since then the flow has changed for each cause (runs/11 to runs/13): a
+wider column, synthesis without FSM recoding and with the reset register
+kept apart from its copies, fixed cells turned to their rows, the column's
+flops kept in the column, its gated trees balanced, its clock fed from the
+trunk beside tap 0, and each tile scan chain ended on a flop beside its
+scan output. Built through `make` on the new tile's views (runs/13), the top
+reaches global route with no overflow, setup +7.2 ps and hold +5.5 ps, and
+its first detailed route pass leaves 22,463 violations after 95 minutes. It
+has not been finished or judged by `signoff run` since.
 
 ## Targets and measured figures
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty, hold at FF with 8 ps. Tile figures come from the tile placed
-at 0.62 (commit `e7ad91e`, runs/12) and judged by `signoff run`, top figures
+at 0.62 (commit `e7ad91e`, runs/12), with its repair stage (commit
+`60445f5`, runs/13), and judged by `signoff run`, top figures
 from the top of runs/09 (commits `f0e2df0` to `a0c289b`) and its sign-off run
 in runs/11, unless the row says otherwise.
 
@@ -47,7 +53,7 @@ in runs/11, unless the row says otherwise.
 |---|---|---|---|
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 25,154 cycles | same run |
-| core clock, tile | 1.0 GHz at SS | setup +18.0 ps at SS, hold -8.3 ps at FF (101 input endpoints), without the repair stage | runs/12 |
+| core clock, tile | 1.0 GHz at SS | setup +19.1 ps at SS, hold +1.2 ps at FF | runs/13 |
 | core clock, top | 1.0 GHz at SS | setup -62.7 ps (a pending-entry clock gate's enable), hold -5.1 ps at FF, without the repair stage | runs/11 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
 | top cells | 17,000 to 20,000 planned, 34,000 locked | 44,407 synthesized (`582ea11`), 50,322 placed | `make top-synth`, runs/09 |
@@ -57,7 +63,7 @@ in runs/11, unless the row says otherwise.
 | channels | at most 10 um | 26 channels, widest 7.56 um | runs/11 on runs/09 |
 | chain and drain wires | no jog, at most channel + 2 um | 1,204 of 6,958 nets with a jog, none too long | runs/11 on runs/09 |
 | outline | about 4 : 1 | 848.34 x 197.1 um routed; 888.678 x 205.2 um with the new tile and column (4.3 : 1) | runs/09, runs/11 |
-| tile insertion and skew | 250 ps budget | 220.9 to 310.6 ps, mean 271.2 ps, skew 89.8 ps (port driven by BUFx2) | runs/12 |
+| tile insertion and skew | 250 ps budget | 221.5 to 311.3 ps, mean 271.8 ps, skew 89.8 ps (port driven by BUFx2); clock pin slew at TT 62.0 ps against 60 ps on 4 pins | runs/13 |
 | top trunk | 320 ps budget | tile pins at 466.0 to 468.4 ps after the tree | runs/09 |
 | insertion, flat | 595 ps, skew 100 ps | flat at SS: tile flops 634.9 to 687.4 ps, top flops 637.2 to 829.7 ps, skew 194.8 ps | runs/11 on runs/07 and runs/09 |
 | adjacent tiles | within 20 ps | mean tile latencies within 4.8 ps, flat | runs/11 on runs/07 and runs/09 |
@@ -73,8 +79,10 @@ Closed:
   size, tile and top testbenches, coverage at both levels (in CI).
 - RTL freeze (runs/10), after the reset stage was repeated per tile column.
 - Scan: flops are swapped at the floorplan and stitched after the tree into
-  4 tile chains and the top's chains 8 and 9. The scan shift simulation
-  passes on the tile routed at 95.31 um (4 chains of 1,444 and 1,445 flops).
+  4 tile chains and the top's chains 8 and 9; chains 0 to 7 run through the
+  tiles and end on a clk flop beside their scan output. The scan shift
+  simulation passes on the tile routed at 95.31 um (4 chains of 1,444 and
+  1,445 flops) and on the top's global route netlist (runs/13).
 - The tile at its declared size to GDS, and its whole sign-off run in both
   modes (runs/11).
 - The top to GDS and its first whole sign-off run in both modes (runs/11),
@@ -87,21 +95,25 @@ Closed:
 
 Open:
 
-- The tile's hold at FF (-8.3 ps on 101 inputs), listed in
-  `signoff/pending`. The repair stage's reroute on this route did not
-  converge and was stopped (runs/12). A 20 ps hold margin from the tree
-  stage on stopped at the buffer cap; the repair stage now repairs to 2 ps,
-  not yet run.
+- The tile's clock pin slew at TT: 4 pins of one accumulator leaf at 60.3
+  to 62.0 ps against 60 ps after the repair stage's reroute (runs/13),
+  listed in `signoff/pending`. The repair stage loads SS and FF only.
+- The tile's repair stage ran in a scratch folder on the route of runs/12
+  and was taken on by `make` from there; `make tile-final` from a clean
+  checkout has not run since. A hold margin on the input registers in the
+  tree stage made the global route stage stop on GRT-0183 three times and
+  is off (runs/13).
 - The top's misses in `signoff/pending`, from the top of runs/09. The changes
-  that answer them have been taken only as far as the end of the tree stage
-  (runs/12), not routed.
-- The top is not rebuilt through `make` on the new tile. Its outline grows
-  to 888.678 um with the wider column, past the 877.014 um declared at the
-  freeze.
-- The top's global route on the new tile's views stops at its -40 ps floor
-  on the func-mode `scan_out` ports of the far east tiles (-49.9 ps); every
-  other endpoint is within 0.8 ps (runs/12). The tile chains need to end on
-  a column flop near the west edge.
+  that answer them have been taken through `make` to the first detailed
+  route pass (runs/13), not finished or judged by `signoff run`. That route
+  is on the views of the tile before its repair stage.
+- The top's outline grows to 888.678 um with the wider column, past the
+  877.014 um declared at the freeze.
+- The top's detailed route: its first pass leaves 22,463 violations after
+  95 to 111 minutes at 7 threads, 96% of them in the west column, mostly on
+  M2 and M3; its second pass reached 10% in 20 minutes (runs/13). The route
+  stage now stops after the first pass. Why the column's lower layers do
+  not route at 0.42 utilization is not found yet.
 - The top's trunk reaches the tile pins at about 460 ps at SS against its
   320 ps budget. Longer repeater spans gave the same figure in the
   placement estimate, which prices clock wires at M5's resistance; a routed
@@ -110,8 +122,9 @@ Open:
   tiles' flops, over the 595 ps cap, with 194.8 ps of skew.
 - Chain and drain nets: 1,204 of 6,958 have a jog in the channel; the cause
   is not found.
-- The top's scan shift simulation and the IR split have not run on a matching
-  pair of final layouts.
+- The top's scan shift simulation passed on all 10 chains on the netlist of
+  its global route (runs/13), not on a final netlist. The IR split has not
+  run on a matching pair of final layouts.
 - `make signoff` has not run end to end from a clean checkout. Detailed
   routing alone took 128 minutes at the tile (runs/12) and 173 minutes for
   two passes at the top (runs/09), so the whole run does not fit one working
