@@ -180,4 +180,8 @@ top-views``. The finish stage's own figures on the extracted layout: setup
 - Everything else passes, the deck on 36 of the 100 windows, IR drop and
   the grid, LVS, the electrical limits and power (17.38 mW).
 
+With the pending file changed, ``signoff run signoff/moe_tile.toml --only
+slack,clocks -j 6 --out build/signoff/pend_tile_s6`` gave slack 30 of 30
+items passed and clocks open on the listed row.
+
 The layout picture of the tile is drawn again from this database.
