@@ -11,9 +11,14 @@ TOP_TILE_DB     ?= build/moe_tile/6_final.odb
 TOP_TILE_SPEF    = $(if $(filter %6_final.odb,$(TOP_TILE_DB)),$(TILE_DIR)/6_final.spef)
 TOP_TILE_SDC    := constraints/moe_tile_func.sdc
 # At 0.50 the column's cells reached 0.8 to 0.97 of their 10 um bins after the
-# clock tree, and detailed routing left 5,934 violations there (runs/11).
-TOP_COLUMN_UTIL := 0.42
-TOP_PLACE_DENSITY := 0.60
+# clock tree, and detailed routing left 5,934 violations there (runs/11). At
+# 0.42 the column's 5 um bins stood at 0.48 on average after the tree and
+# repair, and the first detailed route pass left 33 violations per bin at 40
+# to 59% against 18 at 30 to 39% (runs/14).
+TOP_COLUMN_UTIL := 0.36
+# At 0.60 the placer packed the wider column's cells to half of their bins and
+# left a fifth of the bins empty. At 0.45 most bins stand at 30 to 49% (runs/14).
+TOP_PLACE_DENSITY := 0.45
 TOP_OPENROAD    := openroad -no_init -no_splash -exit -threads 4
 TOP_TIME         = /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time
 

@@ -21,6 +21,12 @@ export TOP_INPUT_HOLD_UNCERTAINTY :=
 # 95 minutes and left 22,463 violations, and pass 1 reached 10% in 20
 # minutes (runs/13), so two passes no longer fit in one stage of a session.
 TOP_DRT_END_ITER  := 0
+# With M2 and M3 held back by 0.25 and 0.2 the global route put most of the
+# column's wiring there and the first detailed route pass left 11,778
+# violations on M2 and 5,855 on M3, while M6 and M7 stayed under 7% used. At
+# 0.6 and 0.45 the same database routes globally with no overflow and the
+# pass had 40% fewer violations at its halfway mark (runs/14).
+TOP_ROUTE_ADJUSTMENT := M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2 M7 0.1
 # The reset net to the far tiles 7 and 15 is 32 ps short at global route
 # against the routed tile's views, and the route goes on with that miss listed
 # rather than stopping there. Every other path is within 2 ps.
@@ -35,7 +41,7 @@ TOP_BACK_ENV = $(TOP_ENV) TOP_THREADS=$(TOP_BACK_THREADS) TILE_LIB_FF=$(TOP_VIEW
 
 TOP_STAGE_ENV = $(TOP_ENV) STAGE_DIR=$(TOP_DIR) STAGE_DESIGN=sapphirine_moe STAGE_SDC=$(TOP_SDC) \
                 STAGE_THREADS=$(TOP_BACK_THREADS) STAGE_SIGNAL_LAYERS=M2-M7 STAGE_CLOCK_LAYERS=M4-M7 \
-                STAGE_ROUTE_ADJUSTMENT="M2 0.25 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1" \
+                STAGE_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" \
                 STAGE_SETUP_MARGIN=$(TOP_SETUP_MARGIN) STAGE_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
                 STAGE_GRT_SETUP_FLOOR=$(TOP_GRT_SETUP_FLOOR) STAGE_GRT_HOLD_FLOOR=0 STAGE_DRT_END_ITER=$(TOP_DRT_END_ITER) \
                 STAGE_PIN_ACCESS=0 \

@@ -41,6 +41,32 @@ proc orient_to_row {inst} {
   error "no row under [$inst getName] at $x $y"
 }
 
+# A fixed clock cell that lands on a tap cell, or within a site of one, steps
+# east until it is clear. Detailed placement moves neither of them, and its
+# check then fails on the overlap.
+set tap_spans [dict create]
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend tap_spans [$box yMin] [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+  }
+}
+proc clear_of_taps {inst} {
+  global tap_spans site_width
+  while 1 {
+    set box [$inst getBBox]
+    set blocked 0
+    if {[dict exists $tap_spans [$box yMin]]} {
+      foreach span [dict get $tap_spans [$box yMin]] {
+        if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} { set blocked 1 }
+      }
+    }
+    if {!$blocked} { return }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site_width}] $y
+  }
+}
+
 # TRUNK GEOMETRY
 # The taps stand in the centre channel, one at each tile column, between
 # the facing clock pins of its north and south tiles.
@@ -104,6 +130,7 @@ proc trunk_buffer {x y input} {
   set row [expr {($y - [$core yMin]) / $row_height + $trunk_row_offset}]
   $inst setLocation $left [expr {[$core yMin] + $row * $row_height}]
   orient_to_row $inst
+  clear_of_taps $inst
   $inst setPlacementStatus FIRM
   lappend trunk_nets $net
   return $net
@@ -220,6 +247,7 @@ if {[llength $reset_sinks] != 8} { error "found [llength $reset_sinks] column re
 # 450 um east, and the column's last delay buffer then drove that wire too.
 $reset_root setLocation [expr {$entry_x + 4 * $trunk_width}] $trunk_y
 orient_to_row $reset_root
+clear_of_taps $reset_root
 $reset_root setPlacementStatus FIRM
 
 # TRUNK RULE

@@ -82,6 +82,10 @@ foreach {bottom top} $bands {
   lappend blockages [odb::dbBlockage_create $block $column_end $bottom [$die xMax] $top]
   [lindex $blockages end] setMaxDensity 20
 }
+# One free site on each side of every cell keeps the M2 line ends of
+# neighbouring pins apart. End-of-line keep-out on M2 was the first detailed
+# route pass's most common violation in the column (8,061 of 22,463, runs/13).
+set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -routability_driven -skip_io -density $::env(TOP_PLACE_DENSITY)
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
