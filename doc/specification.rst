@@ -384,8 +384,8 @@ Floorplan
 
 The outline is a rectangle, about 787 x 190 um by the estimates below. At
 RTL freeze it was declared as 877.014 x 205.2 um from the routed tile. The
-top column was then widened for routing, which makes it 888.678 x 205.2 um
-(182,357 um^2, 4.3 : 1). It holds two rows of eight tiles with the top's
+top column was then widened twice for routing, which makes it 900.774 x
+205.2 um (184,839 um^2, 4.4 : 1). It holds two rows of eight tiles with the top's
 logic in a column at the west end.
 
 Tile size
@@ -442,9 +442,9 @@ and south edges have 3 um strips of rows for the weight-port buffers.
 
 The top column is 35 um x 190 um (6,650 um^2). At about 20,000 cells and an
 estimated 0.18 um^2 per cell it would be near 54% full. It is sized from the
-top's synthesized cells instead: at 42% of 6,282 um^2 it is 73.278 um wide,
-after a column at 50% left its cells at 80 to 97% in places and did not
-route. The port registers sit along the west
+top's synthesized cells instead: at 36% of 6,281 um^2 it is 85.374 um wide.
+A column at 50% left its cells at 80 to 97% in places and did not route, and
+one at 42% still left most of its bins at 50 to 69% after the clock tree. The port registers sit along the west
 edge, and the chain heads and the combine sit on the column's east side next
 to tiles 0 and 8.
 

@@ -7,9 +7,7 @@ if {[info exists ::env(MACRO_LIB_SS)]} {
   read_liberty -corner slow $::env(MACRO_LIB_SS)
   read_liberty -corner fast $::env(MACRO_LIB_FF)
 }
-set eco_input [expr {[info exists ::env(STAGE_ECO_INPUT)] ? $::env(STAGE_ECO_INPUT) : "6_route"}]
-set eco_name  [expr {[info exists ::env(STAGE_ECO_NAME)] ? $::env(STAGE_ECO_NAME) : "6_eco"}]
-read_db $stage_dir/$eco_input.odb
+read_db $stage_dir/6_route.odb
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -27,13 +25,13 @@ proc slack_ps {side} {
 # The routed database was extracted by extract.tcl, as finish will extract it.
 # The SDC is read between two reads of the SPEF so that port loads are annotated.
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/${eco_name}_input.spef
+  read_spef -corner $corner $stage_dir/6_eco_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/${eco_name}_input.spef
+  read_spef -corner $corner $stage_dir/6_eco_input.spef
 }
 set setup_before [slack_ps max]
 set hold_before  [slack_ps min]
@@ -52,53 +50,6 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin $::env(STAGE_ECO_SLEW_MARGIN) -cap_margin $::env(STAGE_ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(STAGE_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(STAGE_HOLD_MARGIN)
-
-# CLOCK PIN SLEW AT TT
-# Sign-off limits the slew at every clock pin at TT, which the repair above
-# does not load. A leaf with a sink over the target gets its driver moved to
-# the median of its sinks, which shortens the longest branch, and the
-# legalisation below places it there.
-set slow_leaves [dict create]
-if {[info exists ::env(STAGE_CLOCK_SLEW_PS)] && $::env(STAGE_CLOCK_SLEW_PS) ne ""} {
-  if {"typical" ni $corners} { error "the clock pin slew target needs the typical corner loaded" }
-  set typical [sta::find_scenes typical]
-  set worst_clock_slew 0.0
-  foreach pin [all_registers -clock_pins] {
-    foreach vertex [$pin vertices] {
-      foreach transition {rise fall} {
-        set slew [$vertex slew_scenes_string $transition $typical max 0 2]
-        set worst_clock_slew [expr {max($worst_clock_slew, $slew)}]
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {$slew > $::env(STAGE_CLOCK_SLEW_PS) && (![dict exists $slow_leaves $net] || $slew > [dict get $slow_leaves $net])} {
-          dict set slow_leaves $net $slew
-        }
-      }
-    }
-  }
-  puts "eco: worst clock pin slew at TT $worst_clock_slew ps, [dict size $slow_leaves] leaves over $::env(STAGE_CLOCK_SLEW_PS) ps"
-  dict for {net slew} $slow_leaves {
-    set name [$net getName]
-    set driver ""
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {$driver eq "" || [llength $xs] == 0} { error "clock leaf $name has no driver or no sinks" }
-    set middle [expr {[llength $xs] / 2}]
-    set x [lindex [lsort -integer $xs] $middle]
-    set y [lindex [lsort -integer $ys] $middle]
-    set master [$driver getMaster]
-    $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    puts "eco: [$driver getName] moved to the middle of $name ($slew ps)"
-  }
-}
 
 # Only new and resized cells may move in legalisation.
 set locked {}
@@ -187,7 +138,7 @@ set radius [expr {$dbu / 2}]
 set neighbours [cells_near $changed $radius]
 set rerouted [unroute_cells $neighbours]
 puts "eco: [llength $changed] cells changed, [llength $neighbours] cells with their neighbours, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
 # The router's error names no pin, so a DRT-1231 widens the neighbourhood
@@ -199,7 +150,7 @@ if {[info exists ::env(STAGE_ECO_DRT_END_ITER)] && $::env(STAGE_ECO_DRT_END_ITER
 set failures {}
 set drt_start [clock seconds]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1 {*}$iteration_args} message]} {
+  if {![catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args} message]} {
     break
   }
   if {![string match *DRT-1231* $message] || $attempt == 3} {
@@ -215,8 +166,8 @@ global_connect
 
 # ROUTE CHECKS
 set markers 0
-if {[file exists $reports/${eco_name}_drc.rpt]} {
-  set file [open $reports/${eco_name}_drc.rpt r]
+if {[file exists $reports/6_eco_drc.rpt]} {
+  set file [open $reports/6_eco_drc.rpt r]
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr markers
@@ -224,19 +175,18 @@ if {[file exists $reports/${eco_name}_drc.rpt]} {
   }
   close $file
 }
-set antenna_nets [check_antennas -report_file $reports/${eco_name}_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.rpt]
 if {![design_is_routed]} {
   lappend failures "some nets are not routed"
 }
 # With capped passes the violations that are left go on to sign-off.
 if {$markers && $iteration_args eq ""} {
-  lappend failures "$markers router violations, see $reports/${eco_name}_drc.rpt"
+  lappend failures "$markers router violations, see $reports/6_eco_drc.rpt"
 }
 
-set file [open $reports/${eco_name}_summary.rpt w]
+set file [open $reports/6_eco_summary.rpt w]
 puts $file "cells_turned [llength $turned]"
 puts $file "cells_changed [llength $changed]"
-puts $file "clock_leaves_moved [dict size $slow_leaves]"
 puts $file "nets_rerouted $rerouted"
 puts $file "unroute_radius_um [expr {$radius / $dbu}]"
 puts $file [format "setup_before_ps %.1f" $setup_before]
@@ -246,13 +196,13 @@ puts $file "router_violations $markers"
 puts $file "antenna_nets $antenna_nets"
 puts $file [format "minutes %.1f" $drt_minutes]
 close $file
-puts [exec cat $reports/${eco_name}_summary.rpt]
+puts [exec cat $reports/6_eco_summary.rpt]
 
 if {[llength $failures]} {
-  write_db $stage_dir/$eco_name.failed.odb
+  write_db $stage_dir/6_eco.failed.odb
   foreach failure $failures {
     puts "FAIL: $failure"
   }
   error "eco checks failed"
 }
-write_db $stage_dir/$eco_name.odb
+write_db $stage_dir/6_eco.odb

@@ -77,29 +77,11 @@ $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.stamp
 	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) STAGE_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) FLOW_CORNERS="slow fast" \
 	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_eco.log flow/eco.tcl
 
-# CLOCK PIN SLEW AT TT
-# The repair stage loads SS and FF, and its reroute left one accumulator leaf
-# at 62 ps at TT against the 60 ps clock pin limit (runs/13). A second round
-# on the repaired route loads TT as well and moves the driver of each leaf
-# over 55 ps to the middle of its sinks.
-export TILE_CLOCK_SLEW_PS := 55
-
-$(TILE_DIR)/6_clock.stamp: FORCE | $(TILE_DIR)/6_eco.odb
-	$(call tile_stamp,$(TILE_DIR)/6_eco.odb $(TILE_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN) $(TILE_CLOCK_SLEW_PS))
-
-$(TILE_DIR)/6_clock.odb: $(TILE_DIR)/6_clock.stamp
-	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_INPUT=6_eco STAGE_ECO_NAME=6_clock \
-	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_clock_extract.log flow/extract.tcl
-	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_INPUT=6_eco STAGE_ECO_NAME=6_clock \
-	STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) STAGE_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) \
-	STAGE_CLOCK_SLEW_PS=$(TILE_CLOCK_SLEW_PS) FLOW_CORNERS="slow typical fast" \
-	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_clock.log flow/eco.tcl
-
 # FILL, FINAL DATABASE AND GDS
-$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_clock.odb
-	$(call tile_stamp,$(TILE_DIR)/6_clock.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl flow/tile_back.mk,)
+$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_eco.odb
+	$(call tile_stamp,$(TILE_DIR)/6_eco.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl flow/tile_back.mk,)
 
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp
-	$(TILE_STAGE_ENV) STAGE_FINISH_DB=6_clock.odb FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
+	$(TILE_STAGE_ENV) FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.gds ;

@@ -185,6 +185,26 @@ Runs
      - 0
      - 0 router violations; deck clean outside stock rules
      - 5,086
+   * - 14 top column at 0.36, adjusted global route
+     - 003ee46
+     - top
+     - detailed route, pass 0; repair stage stopped on DRT-1231
+     - +10.1 at global route
+     - 0
+     - +5.0 at global route
+     - 0
+     - 13,696 router violations after pass 0, 94% in the column
+     - 152,931 at global route
+   * - 14 tile clock pin round
+     - 3dea783
+     - tile
+     - second repair round, not converged, taken out
+     -
+     -
+     -
+     -
+     - 3 router violations held over 10 passes; 5,840 in the second try
+     -
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

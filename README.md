@@ -9,13 +9,14 @@ to the output buffer. It is built as one tile (`moe_tile`, hardened once and
 placed 16 times in two rows) and a top (`sapphirine_moe`) with the router,
 queues, sequencer, combine and register block in a column at the west end.
 
-![top after detailed route pass 0 (runs/13): the west column, the trunk in the centre channel, 16 tile abstracts](runs/pictures/top_route.png)
+![top after detailed route pass 0 (runs/14): the west column, the trunk in the centre channel, 16 tile abstracts](runs/pictures/top_route.png)
 
 ![routed tile: weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
 The design is **not signed off**. The RTL is frozen (runs/10). The outline
-declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the wider
-top column chosen since (runs/11) makes it 888.678 x 205.2 um (182,357 um2).
+declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the top
+column, widened since for routing (runs/11, runs/14), makes it 900.774 x
+205.2 um (184,839 um2).
 
 The tile has been placed again at a density of 0.62 and routed with no
 router violations (runs/12), and its repair stage has now run on that route
@@ -25,7 +26,8 @@ fails on clock pin slew alone: 4 of 5,778 clock pins at 60.3 to 62.0 ps at
 TT against 60 ps, after the repair stage's reroute. The run's `slack`
 verdict also failed on the hold row left in `signoff/pending`, which is
 removed. Grid, routing, IR drop, LVS, the deck and the electrical limits
-pass.
+pass. A second repair round that moved the slow leaf's driver did not
+converge in the router and is taken out again (runs/14).
 
 The top has had one whole `signoff run` in both modes (runs/11), on the
 layout of runs/09, which was finished without its repair stage. It fails
@@ -35,10 +37,13 @@ wider column, synthesis without FSM recoding and with the reset register
 kept apart from its copies, fixed cells turned to their rows, the column's
 flops kept in the column, its gated trees balanced, its clock fed from the
 trunk beside tap 0, and each tile scan chain ended on a flop beside its
-scan output. Built through `make` on the new tile's views (runs/13), the top
-reaches global route with no overflow, setup +7.2 ps and hold +5.5 ps, and
-its first detailed route pass leaves 22,463 violations after 95 minutes. It
-has not been finished or judged by `signoff run` since.
+scan output. With the column now at 0.36 of its area, placed at 0.45 with
+a site of padding, and the global route holding M2 and M3 back by 0.6 and
+0.45 (runs/14), the top reaches global route with no overflow, setup
++10.1 ps and hold +5.0 ps, and its first detailed route pass leaves 13,696
+violations after 93 minutes, against 22,463 before (runs/13). Its repair
+stage stopped on a pin without access points, and it has not been
+finished or judged by `signoff run` since runs/11.
 
 ## Targets and measured figures
 
@@ -56,15 +61,15 @@ in runs/11, unless the row says otherwise.
 | core clock, tile | 1.0 GHz at SS | setup +19.1 ps at SS, hold +1.2 ps at FF | runs/13 |
 | core clock, top | 1.0 GHz at SS | setup -62.7 ps (a pending-entry clock gate's enable), hold -5.1 ps at FF, without the repair stage | runs/11 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
-| top cells | 17,000 to 20,000 planned, 34,000 locked | 44,407 synthesized (`582ea11`), 50,322 placed | `make top-synth`, runs/09 |
+| top cells | 17,000 to 20,000 planned, 34,000 locked | 44,407 synthesized (`582ea11`), 50,240 placed | `make top-synth`, runs/14 |
 | tile utilization | 58% | 57.5% routed | runs/12 |
 | SLVT share | at most 28% | tile 19.6%, top 20.2% routed | runs/11 on runs/07 and runs/09 |
 | hold buffers | under 8% of cell area | tile 1.75%, top 2.27% | runs/11 on runs/07 and runs/09 |
 | channels | at most 10 um | 26 channels, widest 7.56 um | runs/11 on runs/09 |
 | chain and drain wires | no jog, at most channel + 2 um | 1,204 of 6,958 nets with a jog, none too long | runs/11 on runs/09 |
-| outline | about 4 : 1 | 848.34 x 197.1 um routed; 888.678 x 205.2 um with the new tile and column (4.3 : 1) | runs/09, runs/11 |
+| outline | about 4 : 1 | 848.34 x 197.1 um routed; 900.774 x 205.2 um with the new tile and column (4.4 : 1), routed to pass 0 | runs/09, runs/14 |
 | tile insertion and skew | 250 ps budget | 221.5 to 311.3 ps, mean 271.8 ps, skew 89.8 ps (port driven by BUFx2); clock pin slew at TT 62.0 ps against 60 ps on 4 pins | runs/13 |
-| top trunk | 320 ps budget | tile pins at 466.0 to 468.4 ps after the tree | runs/09 |
+| top trunk | 320 ps budget | tile pins at 463.5 to 469.6 ps after the tree | runs/14 |
 | insertion, flat | 595 ps, skew 100 ps | flat at SS: tile flops 634.9 to 687.4 ps, top flops 637.2 to 829.7 ps, skew 194.8 ps | runs/11 on runs/07 and runs/09 |
 | adjacent tiles | within 20 ps | mean tile latencies within 4.8 ps, flat | runs/11 on runs/07 and runs/09 |
 | tile-to-tile paths | setup and hold at both corners | all met flat: setup +210.5 ps at SS, hold +63.1 ps at FF | runs/11 on runs/07 and runs/09 |
@@ -97,7 +102,11 @@ Open:
 
 - The tile's clock pin slew at TT: 4 pins of one accumulator leaf at 60.3
   to 62.0 ps against 60 ps after the repair stage's reroute (runs/13),
-  listed in `signoff/pending`. The repair stage loads SS and FF only.
+  listed in `signoff/pending`. The repair stage loads SS and FF only. A
+  round that moved the leaf's driver to the middle of its sinks left 3
+  router violations for 10 passes, or diverged with a wider reroute
+  (runs/14). Rerouting the leaf net alone on M4 and above, or a second
+  driver for its far sinks, is still to try.
 - The tile's repair stage ran in a scratch folder on the route of runs/12
   and was taken on by `make` from there; `make tile-final` from a clean
   checkout has not run since. A hold margin on the input registers in the
@@ -105,15 +114,18 @@ Open:
   is off (runs/13).
 - The top's misses in `signoff/pending`, from the top of runs/09. The changes
   that answer them have been taken through `make` to the first detailed
-  route pass (runs/13), not finished or judged by `signoff run`. That route
-  is on the views of the tile before its repair stage.
-- The top's outline grows to 888.678 um with the wider column, past the
+  route pass (runs/14), not finished or judged by `signoff run`.
+- The top's outline grows to 900.774 um with the wider column, past the
   877.014 um declared at the freeze.
-- The top's detailed route: its first pass leaves 22,463 violations after
-  95 to 111 minutes at 7 threads, 96% of them in the west column, mostly on
-  M2 and M3; its second pass reached 10% in 20 minutes (runs/13). The route
-  stage now stops after the first pass. Why the column's lower layers do
-  not route at 0.42 utilization is not found yet.
+- The top's detailed route: its first pass leaves 13,696 violations after
+  93 minutes at 7 threads, 94% of them in the west column, mostly on M2
+  (runs/14). Per area that is fewer than the tile's first pass, which took
+  seven passes to converge, so the column needs the same passes, at up to
+  an hour and a half each. The route stage stops after the first pass.
+- The top's repair stage stopped three times on a pin without access points
+  (DRT-1231) next to its new cells, also with every wire within 8 um of a
+  changed cell removed (runs/14). It has to find such pins before routing
+  and move the new cells off them.
 - The top's trunk reaches the tile pins at about 460 ps at SS against its
   320 ps budget. Longer repeater spans gave the same figure in the
   placement estimate, which prices clock wires at M5's resistance; a routed
