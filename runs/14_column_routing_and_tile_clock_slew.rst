@@ -157,17 +157,24 @@ stopped three times on a pin without access points (DRT-1231), first on
 ``u_result.g_pend[1].entry_value[210]_reg/D`` and then twice on
 ``u_registers.drops[16]_reg/SI``, also after every wire within 2 um (7,219
 nets) and then 8 um (27,424 nets) of a changed cell was removed, so the
-stage failed and wrote no database. Since the same pin stayed without
-access with its wires gone, the cause is the placement around it after
-legalisation, not the wires. The stage has to find such pins before it
-routes (the router's pin access on the changed cells' neighbours) and move
-the new cells off them.
+stage failed and wrote no database.
+
+A plain continuation of the detailed route (``detailed_route
+-droute_end_iter 4`` on ``6_route.odb`` in a new session, no repair and no
+cell changed) stopped at once on the same two pins with DRT-1231. So the
+repair's placement is not the cause: the router finds no access point on
+these pins when it reads the database with the first pass's wires. Both
+flops (SDFHx1) have their neighbours one padding site or more away. With
+the wires of the 266 nets on every cell within 2 um of the two flops
+removed, the same continuation passed the router's set-up and began its
+first pass. So the repair stage's retry has to remove the wires around the
+pin that the router names, not around the changed cells; the router prints
+the pin in its log, and the Tcl error carries only the message number.
 
 Not run
 -------
 
 - The top was not finished, and neither level had a ``signoff run`` in
   this pass.
-- A continuation of the top's detailed route from pass 0 (four more passes,
-  no repair) was started in a scratch folder at the end of this pass, to
-  measure how fast the column converges; its figures are not recorded here.
+- The top's later detailed route passes: none ran, so how fast the column
+  converges is not measured.

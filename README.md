@@ -123,9 +123,12 @@ Open:
   seven passes to converge, so the column needs the same passes, at up to
   an hour and a half each. The route stage stops after the first pass.
 - The top's repair stage stopped three times on a pin without access points
-  (DRT-1231) next to its new cells, also with every wire within 8 um of a
-  changed cell removed (runs/14). It has to find such pins before routing
-  and move the new cells off them.
+  (DRT-1231), also with every wire within 8 um of a changed cell removed,
+  and a plain continuation of the route from its first pass stopped on the
+  same two pins with no cell changed (runs/14). The router finds no access
+  to them once the first pass's wires are in the database; with the wires
+  within 2 um of the two flops removed it went on. The stage's retry has to
+  clear the pin that the router names.
 - The top's trunk reaches the tile pins at about 460 ps at SS against its
   320 ps budget. Longer repeater spans gave the same figure in the
   placement estimate, which prices clock wires at M5's resistance; a routed
