@@ -142,10 +142,15 @@ The round is taken out of the flow again (``flow/eco.tcl``,
 ``flow/extract.tcl`` and ``flow/tile_back.mk`` as in runs/13), so the tile
 in ``build/`` and the committed flow are still those of runs/13, and the
 clock pin slew stays a pending row. Moving a BUFx12 among the leaf's packed
-flops disturbs the pin access of its neighbours. Two smaller edits are
-left to try on the routed tile: routing only the leaf net again on M4 and
-above, or a second driver for the leaf's seven far sinks on free sites
-beside them.
+flops disturbs the pin access of its neighbours.
+
+A smaller edit was tried as a script in a scratch folder on the repaired
+tile: ``insert_buffer`` puts a BUFx4f in front of the leaf's 13 sinks over
+52 ps at TT, at their centroid (and one in front of the single such sink of
+the second leaf), with every other cell locked. Legalisation moved only
+the two new cells, and four nets were routed again. The router's passes
+left 224 and then 180 markers. The run ended with this pass, before
+the router converged, and the TT slew of the split leaf was not measured.
 
 Top repair stage
 ----------------

@@ -105,8 +105,9 @@ Open:
   listed in `signoff/pending`. The repair stage loads SS and FF only. A
   round that moved the leaf's driver to the middle of its sinks left 3
   router violations for 10 passes, or diverged with a wider reroute
-  (runs/14). Rerouting the leaf net alone on M4 and above, or a second
-  driver for its far sinks, is still to try.
+  (runs/14). A BUFx4f in front of its far sinks, which changes only the
+  two new cells, left 224 and then 180 router violations in a scratch run
+  that ended unfinished (runs/14).
 - The tile's repair stage ran in a scratch folder on the route of runs/12
   and was taken on by `make` from there; `make tile-final` from a clean
   checkout has not run since. A hold margin on the input registers in the
