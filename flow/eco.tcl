@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/drt.tcl
 set_thread_count $::env(STAGE_THREADS)
 set stage_dir $::env(STAGE_DIR)
 set reports  $stage_dir/reports
@@ -7,7 +8,9 @@ if {[info exists ::env(MACRO_LIB_SS)]} {
   read_liberty -corner slow $::env(MACRO_LIB_SS)
   read_liberty -corner fast $::env(MACRO_LIB_FF)
 }
-read_db $stage_dir/6_route.odb
+# The repair reads the routed database, 6_route.odb unless a level names another.
+set routed_db [expr {[info exists ::env(STAGE_ROUTED_DB)] ? $::env(STAGE_ROUTED_DB) : "6_route.odb"}]
+read_db $stage_dir/$routed_db
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -141,26 +144,15 @@ puts "eco: [llength $changed] cells changed, [llength $neighbours] cells with th
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
-# The router's error names no pin, so a DRT-1231 widens the neighbourhood
-# fourfold and the route runs again, at most three times.
+# A DRT-1231 clears the wires within 2 um of each pin that the router names
+# (drt.tcl), at most five times.
 set iteration_args {}
 if {[info exists ::env(STAGE_ECO_DRT_END_ITER)] && $::env(STAGE_ECO_DRT_END_ITER) ne ""} {
   set iteration_args [list -droute_end_iter $::env(STAGE_ECO_DRT_END_ITER)]
 }
 set failures {}
 set drt_start [clock seconds]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args} message]} {
-    break
-  }
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
-    error $message
-  }
-  set radius [expr {4 * $radius}]
-  set neighbours [cells_near $changed $radius]
-  set count [unroute_cells $neighbours]
-  puts "eco: a pin lost its access points, [llength $neighbours] cells within [expr {$radius / $dbu}] um, $count nets routed again"
-}
+set access_pins [detailed_route_recovering 6 2 [list -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args]]
 set drt_minutes [expr {([clock seconds] - $drt_start) / 60.0}]
 global_connect
 
@@ -188,7 +180,8 @@ set file [open $reports/6_eco_summary.rpt w]
 puts $file "cells_turned [llength $turned]"
 puts $file "cells_changed [llength $changed]"
 puts $file "nets_rerouted $rerouted"
-puts $file "unroute_radius_um [expr {$radius / $dbu}]"
+puts $file "unroute_radius_um [expr {double($radius) / $dbu}]"
+puts $file "access_pins_cleared [llength $access_pins]"
 puts $file [format "setup_before_ps %.1f" $setup_before]
 puts $file [format "hold_before_ps %.1f" $hold_before]
 puts $file "slew_violations_before $slew_before"

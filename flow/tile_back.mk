@@ -22,16 +22,22 @@ TILE_ECO_HOLD_MARGIN      := 2
 # runs (runs/13), so it is empty: the tile repairs with the SDC's alone.
 export TILE_INPUT_HOLD_UNCERTAINTY :=
 
-.PHONY: tile-cts tile-route tile-eco tile-final
+.PHONY: tile-cts tile-route tile-eco tile-leaf tile-final
 
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
 tile-eco: $(TILE_DIR)/6_eco.odb
+tile-leaf: $(TILE_DIR)/6_leaf.odb
 tile-final: $(TILE_DIR)/6_final.gds
+
+# Each stamp names the settings that its stage reads, so that an edit
+# elsewhere in this file runs no stage again.
+TILE_CTS_SETTINGS = threads=$(TILE_BACK_THREADS) flavour=$(TILE_CLOCK_FLAVOUR) layers=$(TILE_SIGNAL_MIN)-$(TILE_MAX_LAYER) \
+                    setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) input_hold=$(TILE_INPUT_HOLD_UNCERTAINTY)
 
 # CLOCK TREE AND TIMING REPAIR
 $(TILE_DIR)/5_cts.stamp: FORCE | $(TILE_DIR)/4_place.odb
-	$(call tile_stamp,$(TILE_DIR)/4_place.odb $(TILE_SDC) flow/common.tcl flow/scan.tcl flow/tile_cts.tcl flow/tile_cts_repair.tcl flow/tile_back.mk,)
+	$(call tile_stamp,$(TILE_DIR)/4_place.odb $(TILE_SDC) flow/common.tcl flow/scan.tcl flow/tile_cts.tcl flow/tile_cts_repair.tcl,$(TILE_CTS_SETTINGS))
 
 $(TILE_DIR)/5_cts.odb: $(TILE_DIR)/5_cts.stamp
 	FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/5_1_tree.log flow/tile_cts.tcl
@@ -55,8 +61,12 @@ TILE_STAGE_ENV = STAGE_DIR=$(TILE_DIR) STAGE_DESIGN=moe_tile STAGE_SDC=$(TILE_SD
                  STAGE_GRT_SETUP_FLOOR=$(TILE_GRT_SETUP_FLOOR) STAGE_GRT_HOLD_FLOOR=$(TILE_GRT_HOLD_FLOOR) \
                  STAGE_DRT_END_ITER=$(TILE_DRT_END_ITER)
 
+TILE_ROUTE_SETTINGS = threads=$(TILE_BACK_THREADS) layers=$(TILE_SIGNAL_MIN)-$(TILE_MAX_LAYER) clock=$(TILE_CLOCK_MIN) \
+                      adjustment=$(TILE_ROUTE_ADJUSTMENT) setup=$(TILE_SETUP_MARGIN) hold=$(TILE_HOLD_MARGIN) \
+                      floors=$(TILE_GRT_SETUP_FLOOR),$(TILE_GRT_HOLD_FLOOR) end_iter=$(TILE_DRT_END_ITER)
+
 $(TILE_DIR)/6_route.stamp: FORCE | $(TILE_DIR)/5_cts.odb
-	$(call tile_stamp,$(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/common.tcl flow/route.tcl flow/tile_back.mk,)
+	$(call tile_stamp,$(TILE_DIR)/5_cts.odb $(TILE_SDC) flow/common.tcl flow/route.tcl,$(TILE_ROUTE_SETTINGS))
 
 $(TILE_DIR)/6_route.odb: $(TILE_DIR)/6_route.stamp
 	$(TILE_STAGE_ENV) FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_route.log flow/route.tcl
@@ -69,7 +79,7 @@ export TILE_ECO_SLEW_MARGIN := 15
 TILE_ECO_THREADS := 8
 
 $(TILE_DIR)/6_eco.stamp: FORCE | $(TILE_DIR)/6_route.odb
-	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN))
+	$(call tile_stamp,$(TILE_DIR)/6_route.odb $(TILE_SDC) flow/common.tcl flow/drt.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_ECO_HOLD_MARGIN))
 
 $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.stamp
 	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) \
@@ -77,11 +87,29 @@ $(TILE_DIR)/6_eco.odb: $(TILE_DIR)/6_eco.stamp
 	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) STAGE_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) FLOW_CORNERS="slow fast" \
 	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_eco.log flow/eco.tcl
 
+# CLOCK LEAF SPLIT
+# Sign-off's clock pin slew limit at the typical corner is 60 ps for ASAP7. A
+# leaf whose slowest sink reads within 6 ps of it gets a copy of its driver
+# for the sinks over 50 ps (flow/clock_leaf.tcl).
+TILE_LEAF_LIMIT_PS  := 60
+TILE_LEAF_MARGIN_PS := 6
+TILE_LEAF_SPLIT_PS  := 50
+
+$(TILE_DIR)/6_leaf.stamp: FORCE | $(TILE_DIR)/6_eco.odb
+	$(call tile_stamp,$(TILE_DIR)/6_eco.odb $(TILE_SDC) flow/common.tcl flow/drt.tcl flow/extract.tcl flow/clock_leaf.tcl,$(TILE_LEAF_LIMIT_PS) $(TILE_LEAF_MARGIN_PS) $(TILE_LEAF_SPLIT_PS) $(TILE_ECO_THREADS))
+
+$(TILE_DIR)/6_leaf.odb: $(TILE_DIR)/6_leaf.stamp
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ROUTED_DB=6_eco.odb STAGE_EXTRACT_SPEF=6_leaf_input.spef \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_leaf_extract.log flow/extract.tcl
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) FLOW_CORNERS=typical \
+	STAGE_LEAF_LIMIT_PS=$(TILE_LEAF_LIMIT_PS) STAGE_LEAF_MARGIN_PS=$(TILE_LEAF_MARGIN_PS) STAGE_LEAF_SPLIT_PS=$(TILE_LEAF_SPLIT_PS) \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_leaf.log flow/clock_leaf.tcl
+
 # FILL, FINAL DATABASE AND GDS
-$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_eco.odb
-	$(call tile_stamp,$(TILE_DIR)/6_eco.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl flow/tile_back.mk,)
+$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_leaf.odb
+	$(call tile_stamp,$(TILE_DIR)/6_leaf.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl,threads=$(TILE_BACK_THREADS))
 
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp
-	$(TILE_STAGE_ENV) FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
+	$(TILE_STAGE_ENV) STAGE_FINISH_DB=6_leaf.odb FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.gds ;

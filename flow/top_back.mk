@@ -16,11 +16,12 @@ export TOP_HOLD_MARGIN    := 5
 # then missed setup by 26.5 ps after the tree on a trial (runs/13), so the
 # top repairs with the SDC's alone.
 export TOP_INPUT_HOLD_UNCERTAINTY :=
-# Detailed routing stops after its pass 0 (-droute_end_iter 0), and the
-# repair stage goes on from there with two more. At 7 threads pass 0 took
-# 95 minutes and left 22,463 violations, and pass 1 reached 10% in 20
-# minutes (runs/13), so two passes no longer fit in one stage of a session.
+# Detailed routing stops after its pass 0 (-droute_end_iter 0): at 7
+# threads that pass took 95 minutes and left 22,463 violations (runs/13), so
+# the route stage saves its database there, and the repair stage's route
+# goes on from it to convergence.
 TOP_DRT_END_ITER  := 0
+
 # With M2 and M3 held back by 0.25 and 0.2 the global route put most of the
 # column's wiring there and the first detailed route pass left 11,778
 # violations on M2 and 5,855 on M3, while M6 and M7 stayed under 7% used. At
@@ -55,9 +56,17 @@ top-route: $(TOP_DIR)/6_route.odb
 top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 
+# Each stamp names the settings that its stage reads, so that an edit
+# elsewhere in this file runs no stage again.
+TOP_CTS_SETTINGS = threads=$(TOP_BACK_THREADS) trunk=$(TOP_TRUNK_CELL),$(TOP_TRUNK_SPAN) flavour=$(TOP_CLOCK_FLAVOUR) \
+                   match=$(TOP_MATCH_CELL),$(TOP_MATCH_STEP_PS) setup=$(TOP_SETUP_MARGIN) hold=$(TOP_HOLD_MARGIN) \
+                   input_hold=$(TOP_INPUT_HOLD_UNCERTAINTY) insertion=$(TILE_INSERTION_PS)
+TOP_ROUTE_SETTINGS = threads=$(TOP_BACK_THREADS) adjustment=$(TOP_ROUTE_ADJUSTMENT) setup=$(TOP_SETUP_MARGIN) \
+                     hold=$(TOP_HOLD_MARGIN) floor=$(TOP_GRT_SETUP_FLOOR) end_iter=$(TOP_DRT_END_ITER)
+
 # CLOCK TRUNK, TREES AND TIMING REPAIR
 $(TOP_DIR)/5_cts.stamp: top-force | $(TOP_DIR)/4_place.odb $(TOP_VIEWS)/moe_tile_FF.lib
-	$(call top_stamp,$(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib flow/common.tcl flow/scan.tcl flow/top_cts.tcl flow/top_cts_repair.tcl flow/top_cts_timing.tcl flow/top_back.mk,$(TILE_INSERTION_PS))
+	$(call top_stamp,$(TOP_DIR)/4_place.odb $(TOP_SDC) $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib flow/common.tcl flow/scan.tcl flow/top_cts.tcl flow/top_cts_repair.tcl flow/top_cts_timing.tcl,$(TOP_CTS_SETTINGS))
 
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 	@test -n "$(TILE_INSERTION_PS)" || { echo "no tile insertion in $(TILE_SUMMARY)"; exit 1; }
@@ -67,19 +76,20 @@ $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/5_cts.stamp
 
 # GLOBAL AND DETAILED ROUTE
 $(TOP_DIR)/6_route.stamp: top-force | $(TOP_DIR)/5_cts.odb
-	$(call top_stamp,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/common.tcl flow/route.tcl flow/top_back.mk,)
+	$(call top_stamp,$(TOP_DIR)/5_cts.odb $(TOP_SDC) flow/common.tcl flow/route.tcl,$(TOP_ROUTE_SETTINGS))
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_route.stamp
 	$(TOP_STAGE_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_route.log flow/route.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
 # The repair aims 15% under each slew and load limit, as at the tile. Its
-# detailed route goes on from the capped route, with a cap of its own.
+# detailed route goes on from the first pass's route until it converges, in
+# the stepped route of flow/drt.tcl.
 TOP_ECO_SLEW_MARGIN  := 15
-TOP_ECO_DRT_END_ITER := 1
+TOP_ECO_DRT_END_ITER :=
 
 $(TOP_DIR)/6_eco.stamp: top-force | $(TOP_DIR)/6_route.odb
-	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/extract.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call top_stamp,$(TOP_DIR)/6_route.odb $(TOP_VIEWS)/moe_tile_SS.lib $(TOP_VIEWS)/moe_tile_FF.lib $(TOP_SDC) flow/common.tcl flow/drt.tcl flow/extract.tcl flow/eco.tcl,$(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_DRT_END_ITER) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.stamp
 	$(TOP_STAGE_ENV) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_eco_extract.log flow/extract.tcl
@@ -88,7 +98,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.stamp
 
 # FILL, FINAL DATABASE AND GDS
 $(TOP_DIR)/6_final.stamp: top-force | $(TOP_DIR)/6_eco.odb $(TILE_DIR)/6_final.gds
-	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TILE_DIR)/6_final.gds $(TOP_SDC) flow/common.tcl flow/finish.tcl flow/top_back.mk,)
+	$(call top_stamp,$(TOP_DIR)/6_eco.odb $(TILE_DIR)/6_final.gds $(TOP_SDC) flow/common.tcl flow/finish.tcl,threads=$(TOP_BACK_THREADS))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.stamp
 	$(TOP_STAGE_ENV) FLOW_CORNERS="slow fast" $(TOP_TIME) $(TOP_BACK_OPENROAD) -log $(TOP_DIR)/6_final.log flow/finish.tcl
