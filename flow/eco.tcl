@@ -10,6 +10,9 @@ if {[info exists ::env(MACRO_LIB_SS)]} {
 }
 # The repair reads the routed database, 6_route.odb unless a level names another.
 set routed_db [expr {[info exists ::env(STAGE_ROUTED_DB)] ? $::env(STAGE_ROUTED_DB) : "6_route.odb"}]
+# A second round names its own output (6_eco unless given), which also
+# names its reports and the extraction that it reads (NAME_input.spef).
+set out [expr {[info exists ::env(STAGE_ECO_OUT)] ? $::env(STAGE_ECO_OUT) : "6_eco"}]
 read_db $stage_dir/$routed_db
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -28,13 +31,13 @@ proc slack_ps {side} {
 # The routed database was extracted by extract.tcl, as finish will extract it.
 # The SDC is read between two reads of the SPEF so that port loads are annotated.
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/6_eco_input.spef
+  read_spef -corner $corner $stage_dir/${out}_input.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
-  read_spef -corner $corner $stage_dir/6_eco_input.spef
+  read_spef -corner $corner $stage_dir/${out}_input.spef
 }
 set setup_before [slack_ps max]
 set hold_before  [slack_ps min]
@@ -141,7 +144,7 @@ set radius [expr {$dbu / 2}]
 set neighbours [cells_near $changed $radius]
 set rerouted [unroute_cells $neighbours]
 puts "eco: [llength $changed] cells changed, [llength $neighbours] cells with their neighbours, $rerouted nets routed again"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${out}_congestion.rpt
 
 # DETAILED ROUTE
 # A DRT-1231 clears the wires within 2 um of each pin that the router names
@@ -152,14 +155,14 @@ if {[info exists ::env(STAGE_ECO_DRT_END_ITER)] && $::env(STAGE_ECO_DRT_END_ITER
 }
 set failures {}
 set drt_start [clock seconds]
-set access_pins [detailed_route_recovering 6 2 [list -output_drc $reports/6_eco_drc.rpt -verbose 1 {*}$iteration_args]]
+set access_pins [detailed_route_recovering 6 2 [list -output_drc $reports/${out}_drc.rpt -verbose 1 {*}$iteration_args]]
 set drt_minutes [expr {([clock seconds] - $drt_start) / 60.0}]
 global_connect
 
 # ROUTE CHECKS
 set markers 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-  set file [open $reports/6_eco_drc.rpt r]
+if {[file exists $reports/${out}_drc.rpt]} {
+  set file [open $reports/${out}_drc.rpt r]
   while {[gets $file line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr markers
@@ -167,16 +170,16 @@ if {[file exists $reports/6_eco_drc.rpt]} {
   }
   close $file
 }
-set antenna_nets [check_antennas -report_file $reports/6_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $reports/${out}_antennas.rpt]
 if {![design_is_routed]} {
   lappend failures "some nets are not routed"
 }
 # With capped passes the violations that are left go on to sign-off.
 if {$markers && $iteration_args eq ""} {
-  lappend failures "$markers router violations, see $reports/6_eco_drc.rpt"
+  lappend failures "$markers router violations, see $reports/${out}_drc.rpt"
 }
 
-set file [open $reports/6_eco_summary.rpt w]
+set file [open $reports/${out}_summary.rpt w]
 puts $file "cells_turned [llength $turned]"
 puts $file "cells_changed [llength $changed]"
 puts $file "nets_rerouted $rerouted"
@@ -189,13 +192,13 @@ puts $file "router_violations $markers"
 puts $file "antenna_nets $antenna_nets"
 puts $file [format "minutes %.1f" $drt_minutes]
 close $file
-puts [exec cat $reports/6_eco_summary.rpt]
+puts [exec cat $reports/${out}_summary.rpt]
 
 if {[llength $failures]} {
-  write_db $stage_dir/6_eco.failed.odb
+  write_db $stage_dir/$out.failed.odb
   foreach failure $failures {
     puts "FAIL: $failure"
   }
   error "eco checks failed"
 }
-write_db $stage_dir/6_eco.odb
+write_db $stage_dir/$out.odb

@@ -22,12 +22,13 @@ TILE_ECO_HOLD_MARGIN      := 2
 # runs (runs/13), so it is empty: the tile repairs with the SDC's alone.
 export TILE_INPUT_HOLD_UNCERTAINTY :=
 
-.PHONY: tile-cts tile-route tile-eco tile-leaf tile-final
+.PHONY: tile-cts tile-route tile-eco tile-leaf tile-hold tile-final
 
 tile-cts: $(TILE_DIR)/5_cts.odb
 tile-route: $(TILE_DIR)/6_route.odb
 tile-eco: $(TILE_DIR)/6_eco.odb
 tile-leaf: $(TILE_DIR)/6_leaf.odb
+tile-hold: $(TILE_DIR)/6_hold.odb
 tile-final: $(TILE_DIR)/6_final.gds
 
 # Each stamp names the settings that its stage reads, so that an edit
@@ -105,11 +106,28 @@ $(TILE_DIR)/6_leaf.odb: $(TILE_DIR)/6_leaf.stamp
 	STAGE_LEAF_LIMIT_PS=$(TILE_LEAF_LIMIT_PS) STAGE_LEAF_MARGIN_PS=$(TILE_LEAF_MARGIN_PS) STAGE_LEAF_SPLIT_PS=$(TILE_LEAF_SPLIT_PS) \
 	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_leaf.log flow/clock_leaf.tcl
 
+# HOLD REPAIR AFTER THE SPLIT
+# A copy drives fewer sinks than its leaf's driver did, so their clock came
+# earlier, and two scan shift paths launched there missed hold at FF by 3.1
+# and 0.5 ps in the finish report (runs/15). The repair stage runs once more
+# on the split route, with a hold margin of 1 ps.
+TILE_SPLIT_HOLD_MARGIN := 1
+
+$(TILE_DIR)/6_hold.stamp: FORCE | $(TILE_DIR)/6_leaf.odb
+	$(call tile_stamp,$(TILE_DIR)/6_leaf.odb $(TILE_SDC) flow/common.tcl flow/drt.tcl flow/extract.tcl flow/eco.tcl,$(TILE_ECO_SLEW_MARGIN) $(TILE_SETUP_MARGIN) $(TILE_SPLIT_HOLD_MARGIN) $(TILE_ECO_THREADS))
+
+$(TILE_DIR)/6_hold.odb: $(TILE_DIR)/6_hold.stamp
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ROUTED_DB=6_leaf.odb STAGE_EXTRACT_SPEF=6_hold_input.spef \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_hold_extract.log flow/extract.tcl
+	$(TILE_STAGE_ENV) STAGE_THREADS=$(TILE_ECO_THREADS) STAGE_ROUTED_DB=6_leaf.odb STAGE_ECO_OUT=6_hold \
+	STAGE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) STAGE_HOLD_MARGIN=$(TILE_SPLIT_HOLD_MARGIN) FLOW_CORNERS="slow fast" \
+	openroad -no_init -no_splash -exit -threads $(TILE_ECO_THREADS) -log $(TILE_DIR)/6_hold.log flow/eco.tcl
+
 # FILL, FINAL DATABASE AND GDS
-$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_leaf.odb
-	$(call tile_stamp,$(TILE_DIR)/6_leaf.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl,threads=$(TILE_BACK_THREADS))
+$(TILE_DIR)/6_final.stamp: FORCE | $(TILE_DIR)/6_hold.odb
+	$(call tile_stamp,$(TILE_DIR)/6_hold.odb $(TILE_SDC) flow/common.tcl flow/finish.tcl,threads=$(TILE_BACK_THREADS))
 
 $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.stamp
-	$(TILE_STAGE_ENV) STAGE_FINISH_DB=6_leaf.odb FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
+	$(TILE_STAGE_ENV) STAGE_FINISH_DB=6_hold.odb FLOW_CORNERS="slow fast" $(TILE_BACK_OPENROAD) -log $(TILE_DIR)/6_final.log flow/finish.tcl
 
 $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.spef $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.gds ;
