@@ -205,6 +205,26 @@ Runs
      -
      - 3 router violations held over 10 passes; 5,840 in the second try
      -
+   * - 15 tile clock leaf copies and hold round
+     - 29cebcc
+     - tile
+     - signoff run: SIGNOFF PASS
+     - 0 (+19.0)
+     - 0
+     - +1.1 at FF
+     - 0
+     - 0 router violations
+     - 5,086
+   * - 15 top repair stage, uncapped route
+     - 9e777e4
+     - top
+     - repair stage, pass 1 of its route, stopped
+     -
+     -
+     -
+     - 0
+     - 17,269 router violations after the repair route's pass 0
+     -
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

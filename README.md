@@ -18,16 +18,14 @@ declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the top
 column, widened since for routing (runs/11, runs/14), makes it 900.774 x
 205.2 um (184,839 um2).
 
-The tile has been placed again at a density of 0.62 and routed with no
-router violations (runs/12), and its repair stage has now run on that route
-with a 2 ps hold margin and converged (runs/13). Its whole `signoff run` in
-both modes meets timing (setup +19.1 ps at SS, hold +1.2 ps at FF) and
-fails on clock pin slew alone: 4 of 5,778 clock pins at 60.3 to 62.0 ps at
-TT against 60 ps, after the repair stage's reroute. The run's `slack`
-verdict also failed on the hold row left in `signoff/pending`, which is
-removed. Grid, routing, IR drop, LVS, the deck and the electrical limits
-pass. A second repair round that moved the slow leaf's driver did not
-converge in the router and is taken out again (runs/14).
+The tile is signed off: its whole `signoff run` in both modes says
+**SIGNOFF PASS moe_tile** (runs/15, commit `29cebcc`), with setup +19.0 ps
+at SS and hold +1.1 ps at FF. It was placed at a density of 0.62 (runs/12),
+repaired on its extracted route with a 2 ps hold margin (runs/13), and then
+given copies of the drivers of its two slowest clock leaves, which brought
+the clock pin slew at TT under the 60 ps limit (61.96 ps before), followed
+by a hold repair round for two scan stitches that the copies had left 3.1
+ps short (runs/15). Its build was not rebuilt from a clean checkout.
 
 The top has had one whole `signoff run` in both modes (runs/11), on the
 layout of runs/09, which was finished without its repair stage. It fails
@@ -42,15 +40,18 @@ a site of padding, and the global route holding M2 and M3 back by 0.6 and
 0.45 (runs/14), the top reaches global route with no overflow, setup
 +10.1 ps and hold +5.0 ps, and its first detailed route pass leaves 13,696
 violations after 93 minutes, against 22,463 before (runs/13). Its repair
-stage stopped on a pin without access points, and it has not been
-finished or judged by `signoff run` since runs/11.
+stage now restarts the router around pins without access points; its
+route's first pass left 17,269 violations and the stage was stopped in its
+second pass (runs/15). The top has not been finished or judged by
+`signoff run` since runs/11.
 
 ## Targets and measured figures
 
 Timing is at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty, hold at FF with 8 ps. Tile figures come from the tile placed
 at 0.62 (commit `e7ad91e`, runs/12), with its repair stage (commit
-`60445f5`, runs/13), and judged by `signoff run`, top figures
+`60445f5`, runs/13) and its clock leaf copies and hold round (commit
+`29cebcc`, runs/15), and judged by `signoff run`, top figures
 from the top of runs/09 (commits `f0e2df0` to `a0c289b`) and its sign-off run
 in runs/11, unless the row says otherwise.
 
@@ -58,17 +59,17 @@ in runs/11, unless the row says otherwise.
 |---|---|---|---|
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 25,154 cycles | same run |
-| core clock, tile | 1.0 GHz at SS | setup +19.1 ps at SS, hold +1.2 ps at FF | runs/13 |
+| core clock, tile | 1.0 GHz at SS | setup +19.0 ps at SS, hold +1.1 ps at FF, SIGNOFF PASS | runs/15 |
 | core clock, top | 1.0 GHz at SS | setup -62.7 ps (a pending-entry clock gate's enable), hold -5.1 ps at FF, without the repair stage | runs/11 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
-| top cells | 17,000 to 20,000 planned, 34,000 locked | 44,407 synthesized (`582ea11`), 50,240 placed | `make top-synth`, runs/14 |
+| top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 44,407 synthesized (`582ea11`), 50,240 placed | `make top-synth`, runs/14 |
 | tile utilization | 58% | 57.5% routed | runs/12 |
 | SLVT share | at most 28% | tile 19.6%, top 20.2% routed | runs/11 on runs/07 and runs/09 |
 | hold buffers | under 8% of cell area | tile 1.75%, top 2.27% | runs/11 on runs/07 and runs/09 |
 | channels | at most 10 um | 26 channels, widest 7.56 um | runs/11 on runs/09 |
 | chain and drain wires | no jog, at most channel + 2 um | 1,204 of 6,958 nets with a jog, none too long | runs/11 on runs/09 |
 | outline | about 4 : 1 | 848.34 x 197.1 um routed; 900.774 x 205.2 um with the new tile and column (4.4 : 1), routed to pass 0 | runs/09, runs/14 |
-| tile insertion and skew | 250 ps budget | 221.5 to 311.3 ps, mean 271.8 ps, skew 89.8 ps (port driven by BUFx2); clock pin slew at TT 62.0 ps against 60 ps on 4 pins | runs/13 |
+| tile insertion and skew | 250 ps budget | 221.1 to 311.3 ps, mean 271.9 ps, skew 90.1 ps (port driven by BUFx2); clock pin slew at TT within 60 ps (sign-off's clocks check) | runs/15 |
 | top trunk | 320 ps budget | tile pins at 463.5 to 469.6 ps after the tree | runs/14 |
 | insertion, flat | 595 ps, skew 100 ps | flat at SS: tile flops 634.9 to 687.4 ps, top flops 637.2 to 829.7 ps, skew 194.8 ps | runs/11 on runs/07 and runs/09 |
 | adjacent tiles | within 20 ps | mean tile latencies within 4.8 ps, flat | runs/11 on runs/07 and runs/09 |
@@ -89,7 +90,8 @@ Closed:
   simulation passes on the tile routed at 95.31 um (4 chains of 1,444 and
   1,445 flops) and on the top's global route netlist (runs/13).
 - The tile at its declared size to GDS, and its whole sign-off run in both
-  modes (runs/11).
+  modes (runs/11); SIGNOFF PASS on the tile with the clock leaf copies and
+  the hold round (runs/15).
 - The top to GDS and its first whole sign-off run in both modes (runs/11),
   with every miss listed.
 - A repair stage between route and finish at both levels (`flow/eco.tcl`).
@@ -100,19 +102,12 @@ Closed:
 
 Open:
 
-- The tile's clock pin slew at TT: 4 pins of one accumulator leaf at 60.3
-  to 62.0 ps against 60 ps after the repair stage's reroute (runs/13),
-  listed in `signoff/pending`. The repair stage loads SS and FF only. A
-  round that moved the leaf's driver to the middle of its sinks left 3
-  router violations for 10 passes, or diverged with a wider reroute
-  (runs/14). A BUFx4f in front of its far sinks, which changes only the
-  two new cells, left 224 and then 180 router violations in a scratch run
-  that ended unfinished (runs/14).
-- The tile's repair stage ran in a scratch folder on the route of runs/12
-  and was taken on by `make` from there; `make tile-final` from a clean
-  checkout has not run since. A hold margin on the input registers in the
-  tree stage made the global route stage stop on GRT-0183 three times and
-  is off (runs/13).
+- The tile's build in `build/` was taken through its tree, route and first
+  repair stages by script versions that differ from the committed ones in
+  the hold repair call when no input hold uncertainty is set (runs/15);
+  `make tile-final` from a clean checkout has not run. A hold margin on the
+  input registers in the tree stage made the global route stage stop on
+  GRT-0183 three times and is off (runs/13).
 - The top's misses in `signoff/pending`, from the top of runs/09. The changes
   that answer them have been taken through `make` to the first detailed
   route pass (runs/14), not finished or judged by `signoff run`.
@@ -120,16 +115,14 @@ Open:
   877.014 um declared at the freeze.
 - The top's detailed route: its first pass leaves 13,696 violations after
   93 minutes at 7 threads, 94% of them in the west column, mostly on M2
-  (runs/14). Per area that is fewer than the tile's first pass, which took
-  seven passes to converge, so the column needs the same passes, at up to
-  an hour and a half each. The route stage stops after the first pass.
-- The top's repair stage stopped three times on a pin without access points
-  (DRT-1231), also with every wire within 8 um of a changed cell removed,
-  and a plain continuation of the route from its first pass stopped on the
-  same two pins with no cell changed (runs/14). The router finds no access
-  to them once the first pass's wires are in the database; with the wires
-  within 2 um of the two flops removed it went on. The stage's retry has to
-  clear the pin that the router names.
+  (runs/14). The repair stage now routes on from there to convergence, and
+  restarts around each pin that stops the router with DRT-1231 (four pins in
+  two stops, runs/15). Its first pass left 17,269 violations after 87.6
+  minutes; the stage was stopped in its second pass (runs/15), so whether
+  and how fast the column converges is still open.
+- The top has not been rebuilt on the tile with the clock leaf copies: its
+  tree, route and repair stages use the tile views of runs/13, and the new
+  views will run the top again from its tree stage.
 - The top's trunk reaches the tile pins at about 460 ps at SS against its
   320 ps budget. Longer repeater spans gave the same figure in the
   placement estimate, which prices clock wires at M5's resistance; a routed
@@ -161,7 +154,7 @@ both levels.
 |---|---|
 | `make tile-place` | tile synthesis, floorplan, power grid, placement, checks |
 | `make tile-counts` | first synthesis at ROWS 6, 7 and 8 |
-| `make tile-final` | tile clock tree, scan stitch, route, repair stage, fill, GDS, extraction |
+| `make tile-final` | tile clock tree, scan stitch, route, repair stage, clock leaf split and its hold repair, fill, GDS, extraction |
 | `make top-place` | tile views, top synthesis, floorplan, power grid, placement |
 | `make top-final` | top trunk and trees, scan stitch, route, repair stage, fill, GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels |
