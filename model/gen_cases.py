@@ -183,7 +183,7 @@ def case_workload(rows):
     rng = random.Random(11)
     pairs = ((0, 1), (0, 2), (1, 2))
     beats = [pair_beat(rng, *pairs[s % 3]) for s in range(12)]
-    return [mm.Window(rows, 2048, 2048, beats, 0x101)]
+    return [mm.Window(rows, 2048, 2048, beats, 0x101)] + case_second_rate(rows)
 
 
 def case_random(rows, seed):
@@ -295,6 +295,32 @@ def case_refetch(rows):
     ]
 
 
+def paired_window(rng, rows, in_dim, out_dim=128, window=32):
+    """Token s ranks experts 2 (s mod 4) and 2 (s mod 4) + 1 above all others."""
+    beats = []
+    for slot in range(window):
+        lower = 2 * (slot % 4)
+        gates = [rng.randrange(1, 256) for _ in range(2)]
+        scores = [rng.randrange(min(gates)) for _ in range(mm.NUM_EXPERTS)]
+        scores[lower], scores[lower + 1] = gates
+        beats.append(mm.beat_of_scores(scores))
+    return mm.Window(rows, in_dim, out_dim, beats, rng.randrange(1, 1 << 18))
+
+
+# Experts 0 to 7 hold eight tokens each. The even ones write only first partials
+# and the odd ones only second words, which read the partials back.
+def case_second_rate(rows):
+    windows = []
+    for in_dim in (1024, 2048):
+        rng = random.Random(in_dim + rows)
+        window = paired_window(rng, rows, in_dim)
+        for expert in range(mm.NUM_EXPERTS):
+            assert len(window.routing.queues[expert]) == (8 if expert < 8 else 0)
+        assert window.routing.drops == 0
+        windows.append(window)
+    return windows
+
+
 def case_rows(rows):
     rng = random.Random(90 + rows)
     return [
@@ -345,7 +371,7 @@ def main():
     for name in args.cases or CASES:
         rows, windows = CASES[name]()
         path = write_case(name, rows, windows, args.out)
-        print("%-14s %2d windows  %7d bytes" % (name, len(windows), os.path.getsize(path)))
+        print("%-16s %2d windows  %7d bytes" % (name, len(windows), os.path.getsize(path)))
     return 0
 
 

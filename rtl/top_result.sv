@@ -45,7 +45,8 @@ module top_result
 
   localparam int AW         = addr_w(ROWS);
   localparam int SUM_BITS   = PART_W + 1;
-  localparam int PEND_DEPTH = 2;
+  localparam int PEND_DEPTH = 4;
+  localparam int PEND_W     = $clog2(PEND_DEPTH);
   localparam int LINE_W     = AW - TILE_W;
   localparam logic [1:0] KIND_FIRST  = 2'd0;
   localparam logic [1:0] KIND_SECOND = 2'd1;
@@ -112,10 +113,10 @@ module top_result
   logic [PEND_DEPTH-1:0][AW-1:0]                     pend_addr;
   logic [PEND_DEPTH-1:0][WORD_LANES-1:0]             pend_strb;
   logic [PEND_DEPTH-1:0][ROWS-1:0][SUM_BITS-1:0]     pend_value;
-  logic [1:0] pend_tail;                            // index and wrap bit
-  logic [1:0] pend_request;
-  logic [1:0] pend_return;
-  logic [1:0] pend_head;
+  logic [PEND_W:0] pend_tail;                       // index and wrap bit
+  logic [PEND_W:0] pend_request;
+  logic [PEND_W:0] pend_return;
+  logic [PEND_W:0] pend_head;
   logic       pend_room;
   logic       pend_summed;
   logic       pend_unrequested;
@@ -128,7 +129,7 @@ module top_result
   logic [2:0] partials_waiting;
   logic       pend_returning;
 
-  assign pend_room        = (pend_tail - pend_head) != 2'(PEND_DEPTH);
+  assign pend_room        = (pend_tail - pend_head) != (PEND_W+1)'(PEND_DEPTH);
   assign pend_summed      = pend_return != pend_head;
   assign pend_unrequested = pend_tail != pend_request;
   assign pend_returning   = rb_back & (pend_request != pend_return);
@@ -158,14 +159,58 @@ module top_result
     end
   end
 
+  // One adder serves every entry, since the answers come back one per cycle
+  // and in request order. The operand of the next answer is copied a cycle
+  // ahead, which keeps the entry select out of the adder's path. An entry is
+  // written at least three edges before its answer comes back.
+  logic [PEND_W-1:0]             return_next;
+  logic [ROWS-1:0][SUM_BITS-1:0] return_operand;
+  logic [ROWS-1:0][SUM_BITS-1:0] return_sum;
+
+  assign return_next = pend_return[PEND_W-1:0] + PEND_W'(pend_returning);
+
+  // ENTRY SELECTS
+  // The entries are read through and-or selects decoded from the pointers.
+  logic [PEND_DEPTH-1:0]         return_select;
+  logic [PEND_DEPTH-1:0]         head_select;
+  logic [ROWS-1:0][SUM_BITS-1:0] return_pick;
+  logic [ROWS-1:0][SUM_BITS-1:0] head_value;
+  logic [AW-1:0]                 head_addr;
+  logic [WORD_LANES-1:0]         head_strb;
+
+  always_comb begin
+    return_pick = '0;
+    head_value  = '0;
+    head_addr   = '0;
+    head_strb   = '0;
+    for (int slot = 0; slot < PEND_DEPTH; slot++) begin
+      return_select[slot] = return_next == PEND_W'(slot);
+      head_select[slot]   = pend_head[PEND_W-1:0] == PEND_W'(slot);
+      return_pick = return_pick | (pend_value[slot] & {(ROWS*SUM_BITS){return_select[slot]}});
+      head_value  = head_value | (pend_value[slot] & {(ROWS*SUM_BITS){head_select[slot]}});
+      head_addr   = head_addr | (pend_addr[slot] & {AW{head_select[slot]}});
+      head_strb   = head_strb | (pend_strb[slot] & {WORD_LANES{head_select[slot]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_operand <= return_pick;
+  end
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      return_sum[r] = return_operand[r] + SUM_BITS'($signed(rb_word[PART_W*r +: PART_W]));
+    end
+  end
+
   logic [PEND_DEPTH-1:0] pend_clk;
 
   for (genvar slot = 0; slot < PEND_DEPTH; slot++) begin : g_pend
     logic alloc_here;
     logic return_here;
 
-    assign alloc_here  = pend_alloc & (pend_tail[0] == slot[0]);
-    assign return_here = pend_returning & (pend_return[0] == slot[0]);
+    assign alloc_here  = pend_alloc & (pend_tail[PEND_W-1:0] == PEND_W'(slot));
+    assign return_here = pend_returning & (pend_return[PEND_W-1:0] == PEND_W'(slot));
 
     moe_clock_gate u_gate (
       .clk         (clk),
@@ -187,7 +232,7 @@ module top_result
         if (alloc_here) begin
           entry_value[r] <= SUM_BITS'($signed(product_lanes[r]));
         end else begin
-          entry_value[r] <= entry_value[r] + SUM_BITS'($signed(rb_word[PART_W*r +: PART_W]));
+          entry_value[r] <= return_sum[r];
         end
       end
     end
@@ -206,7 +251,7 @@ module top_result
     .allow       (1'b1),
     .in_valid    (rb_issue),
     .in_ready    (rb_slice_ready),
-    .in_data     (pend_addr[pend_request[0]]),
+    .in_data     (pend_addr[pend_request[PEND_W-1:0]]),
     .out_valid   (rb_req_valid),
     .out_ready   (rb_req_ready),
     .out_data    (rb_req_addr)
@@ -318,9 +363,9 @@ module top_result
 
   always_comb begin
     if (pend_summed) begin
-      write_addr  = pend_addr[pend_head[0]];
-      write_strb  = pend_strb[pend_head[0]];
-      write_value = pend_value[pend_head[0]];
+      write_addr  = head_addr;
+      write_strb  = head_strb;
+      write_value = head_value;
       write_final = 1'b1;
     end else if (product_valid) begin
       write_addr  = product_addr;

@@ -7,6 +7,7 @@ module sapphirine_moe_tb;
   localparam int PW = moe_pkg::pass_w(ROWS);
   localparam int AW = moe_pkg::addr_w(ROWS);
   localparam real CFG_PERIOD_NS = 4.0;
+  localparam int SECOND_RATE_2048_LATENCY = 17;
 
   // CLOCKS AND RESETS
   logic clk = 0;
@@ -461,6 +462,14 @@ module sapphirine_moe_tb;
     end
   endtask
 
+  task automatic ideal_partners(int read_latency);
+    quiet_partners();
+    act_latency_min = 0;
+    act_latency_max = 0;
+    rb_latency_min = read_latency - 1;
+    rb_latency_max = read_latency - 1;
+  endtask
+
   // DROPS POLLING
   bit polling;
 
@@ -505,6 +514,13 @@ module sapphirine_moe_tb;
       $display("FIGURE expert_cycles %0d", expert_cycles);
       $display("FIGURE window_cycles %0d", win_res_last_cycle - win_first_beat_cycle);
     end
+
+    // SECOND-WORD RATE
+    // Records 1 and 2 hold experts of first and of second words only, at
+    // in_dim 1024 and 2048, with every partner answering at once except the
+    // read-back of record 2.
+    run_second_rate(1, 1);
+    run_second_rate(2, SECOND_RATE_2048_LATENCY);
   endtask
 
   task automatic run_random();
@@ -798,6 +814,78 @@ module sapphirine_moe_tb;
     reg_write_wait(0, rec_config(1));
     core_reset(4, 1);
     wait_until_done(8 * rec_estimate(1, ROWS) + 5000);
+  endtask
+
+  // SECOND-WORD RATE
+  function automatic string word_kind(int record, int expert);
+    string kind = "";
+    string entry_kind;
+    int unsigned info;
+    for (int q = 0; q < rec_count(record, expert); q++) begin
+      info = rec(record, R_SLOT_INFO + rec_queue_slot(record, expert, q));
+      if ((info & 3) == 1)
+        entry_kind = "only";
+      else if (((info >> 4) & 15) == expert)
+        entry_kind = "first";
+      else
+        entry_kind = "second";
+      if (kind == "")
+        kind = entry_kind;
+      else if (kind != entry_kind)
+        kind = "mixed";
+    end
+    return kind;
+  endfunction
+
+  // Each span runs from the last activation beat of the expert before to the expert's own last beat.
+  task automatic run_second_rate(int record, int default_latency);
+    int unsigned cfg_word = rec_config(record);
+    int read_latency = default_latency;
+    int chunks = cfg_in_dim(cfg_word) / 32;
+    int passes = passes_of(ROWS, cfg_out_dim(cfg_word));
+    int expert;
+    int tokens;
+    string kind;
+    longint span;
+    longint bound;
+    longint worst [string];
+    string over = "";
+    bit unseen = 0;
+    void'($value$plusargs("rb_latency=%d", read_latency));
+    if (chunks < 16 || read_latency < 1) begin
+      fail($sformatf("second_rate needs in_dim 512 or more and rb_latency 1 or more, has %0d and %0d",
+                     32 * chunks, read_latency));
+      return;
+    end
+    ideal_partners(read_latency);
+    run_records(record, record, 100);
+
+    // SPANS
+    for (int ordinal = 1; rec_expert_at(record, ordinal) >= 0; ordinal++) begin
+      expert = rec_expert_at(record, ordinal);
+      tokens = rec_count(record, expert);
+      kind = word_kind(record, expert);
+      span = expert_last_beat_cycle[ordinal] - expert_last_beat_cycle[ordinal - 1];
+      bound = chunks * passes * ((tokens > ROWS) ? tokens : ROWS);
+      $display("expert %0d (%0d tokens, %s words) span %0d cycles, C x P x n %0d", expert, tokens, kind, span, bound);
+      if (expert_last_beat_cycle[ordinal - 1] < 0 || expert_last_beat_cycle[ordinal] < 0)
+        unseen = 1;
+      else if (span > bound)
+        over = {over, $sformatf(", expert %0d (%s words) %0d of %0d", expert, kind, span, bound)};
+      if (!worst.exists(kind) || span > worst[kind])
+        worst[kind] = span;
+    end
+
+    // FIGURES AND VERDICT
+    // A failure can end the run at once, so every span and figure is printed before it.
+    foreach (worst[name])
+      $display("FIGURE %s_span_%0d %0d", name, 32 * chunks, worst[name]);
+    if (unseen)
+      fail("an expert's last activation beat was not seen, its span cannot be measured");
+    else if (!worst.exists("first") || !worst.exists("second"))
+      fail("second_rate needs experts of first and of second words after the first expert");
+    else if (over != "")
+      fail($sformatf("spans over C x P x n at the activation port, rb_latency %0d%s", read_latency, over));
   endtask
 
   // END OF RUN

@@ -40,8 +40,10 @@ module top_act_buffer #(
     cursor_pass = 0;
     cursor_chunk = 0;
     cursor_entry = 0;
-    for (int e = 0; e < 16; e++)
+    for (int e = 0; e < 16; e++) begin
       expert_first_beat_cycle[e] = -1;
+      expert_last_beat_cycle[e] = -1;
+    end
   endfunction
 
   function automatic void cursor_step();
@@ -127,6 +129,8 @@ module top_act_buffer #(
         last_activity = cycle;
         if (answer_serial[0] == win_serial && expert_first_beat_cycle[answer_ordinal[0]] < 0)
           expert_first_beat_cycle[answer_ordinal[0]] = cycle;
+        if (answer_serial[0] == win_serial)
+          expert_last_beat_cycle[answer_ordinal[0]] = cycle;
         void'(answer_data.pop_front());
         void'(answer_due.pop_front());
         void'(answer_ordinal.pop_front());

@@ -86,6 +86,7 @@ package top_tb_pkg;
 
   // MEASUREMENTS
   longint      expert_first_beat_cycle [16];
+  longint      expert_last_beat_cycle [16];
   int          bank_busy [16];
   longint      last_weight_cycle = -1;   // last weight beat taken by any tile
   int          act_outstanding;
