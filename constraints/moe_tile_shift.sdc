@@ -17,9 +17,6 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The tester holds scan_en high for the whole of shift.
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -73,3 +70,15 @@ set_input_delay {*}$outside -max $south_delay $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max $south_delay $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# SCAN ENABLE
+# The tester changes scan_en 1.0 to 1.5 ns after a clk edge, and the top
+# passes it on within 5.47 ns. The tile keeps 3 ns for its SE net, a buffer
+# chain of about 2.1 ns at SS, so a change reaches every SE and clock gate
+# test pin by the next edge.
+set scan_enable_share 3000
+set scan_enable_min   1000
+set scan_enable_delay [expr {$period - $setup_margin - $scan_enable_share}]
+
+set_input_delay {*}$outside -max $scan_enable_delay [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_enable_min [get_ports scan_en]

@@ -12,9 +12,6 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The tester holds scan_en high for the whole of shift.
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
@@ -75,6 +72,12 @@ set_input_delay {*}$config -max 500 [get_ports {scan_in[9]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$config -max 300 [get_ports {scan_out[9]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[9]}]
+
+# The tester changes scan_en 1.0 to 1.5 ns after a clk edge, and it must
+# settle at every SE and clock gate test pin by the next edge. The cfg_clk
+# flops take it within the crossing bound below.
+set_input_delay {*}$core -max 1500 [get_ports scan_en]
+set_input_delay {*}$core -min 1000 [get_ports scan_en]
 
 # CLOCK DOMAIN CROSSINGS
 # No scan chain crosses between the clocks, which stay asynchronous. Every

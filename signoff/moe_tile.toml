@@ -24,7 +24,9 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 # A tile-to-tile crossing is one cycle from a flop in one tile, over a 6 um
 # channel, to a flop in the next; each side keeps its share of the period
 # less uncertainty. Shift keeps the same shares of its 10 ns period, except
-# the ready inputs and the weight ports, whose budgets do not scale.
+# the ready inputs and the weight ports, whose budgets do not scale. scan_en
+# comes from the tester 1.0 to 1.5 ns after a clk edge and leaves the tile
+# 3 ns for its SE net.
 
 [[timing.port]]
 name = "act_out_ready"
@@ -143,6 +145,14 @@ name = "wgt_*"
 modes = ["shift"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 6.97]
+output_ns = [0.0, 9.57]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -59,6 +59,8 @@ reason = "CONFIG has fields at bits 5:0, 13:8 and 20:16 only, and no other regis
 # Reset and scan ports get the result interface's 500 ps on clk and the
 # register port's 1.6 ns on cfg_clk, except scan_out, which keeps 100 ps
 # outside in func (only the tester reads it, in shift) and 300 ps in shift.
+# In shift, scan_en is timed as the tester drives it, 1.0 to 1.5 ns after a
+# clk edge.
 # Each chain ends on a flop beside its port. Shift keeps every functional budget,
 # since the tester drives the same pins at 10 ns.
 
@@ -147,6 +149,14 @@ name = "cfg_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [1.0, 1.5]
+output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
