@@ -28,7 +28,7 @@ PHYS_INSERTION_MAX     := 595
 PHYS_SKEW_MAX          := 100
 PHYS_ADJACENT_SKEW_MAX := 20
 PHYS_SLVT_MAX          := 0.28
-PHYS_UTILIZATION_MAX   := 0.60
+PHYS_UTILIZATION_MAX   := $(TILE_UTILIZATION)
 PHYS_CHANNEL_MAX       := 10
 PHYS_WIRE_ALLOWANCE    := 2
 PHYS_HOLD_MAX          := 0.08
@@ -47,7 +47,7 @@ define phys_inputs
 endef
 
 PHYS_CHECKS := phys-vt-share-tile phys-vt-share-top phys-hold-buffers-tile phys-hold-buffers-top \
-               phys-utilization phys-channels phys-chain-wires phys-ir-split phys-clock-tree \
+               phys-utilization phys-utilization-overfill phys-channels phys-chain-wires phys-ir-split phys-clock-tree \
                phys-clock-slew phys-flat-timing-slow phys-flat-timing-fast
 
 .PHONY: physical-checks $(PHYS_CHECKS) phys-vt-share phys-hold-buffers phys-flat-timing
@@ -83,6 +83,18 @@ phys-utilization:
 	$(call phys_inputs,$(PHYS_TILE_DB))
 	set -o pipefail; CHECK_DB=$(PHYS_TILE_DB) CHECK_UTILIZATION_MAX=$(PHYS_UTILIZATION_MAX) \
 	  $(PHYS_TOOL) flow/checks/utilization.tcl | tee $(PHYS_DIR)/utilization.log
+
+# The same check on a copy of the tile filled one point over the limit must fail.
+phys-utilization-overfill:
+	$(call phys_inputs,$(PHYS_TILE_DB))
+	CHECK_DB=$(PHYS_TILE_DB) CHECK_UTILIZATION_MAX=$(PHYS_UTILIZATION_MAX) \
+	  CHECK_OUT=$(PHYS_DIR)/utilization_overfill.odb $(PHYS_TOOL) flow/checks/utilization_overfill.tcl
+	@CHECK_DB=$(PHYS_DIR)/utilization_overfill.odb CHECK_UTILIZATION_MAX=$(PHYS_UTILIZATION_MAX) \
+	  $(PHYS_TOOL) flow/checks/utilization.tcl > $(PHYS_DIR)/utilization_overfill.log 2>&1; \
+	status=$$?; cat $(PHYS_DIR)/utilization_overfill.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL utilization" $(PHYS_DIR)/utilization_overfill.log; then \
+	  echo "PASS phys-utilization-overfill: the check fails on the overfilled tile"; \
+	else echo "FAIL phys-utilization-overfill: the check did not fail on the overfilled tile"; exit 1; fi
 
 # TILE PLACEMENT AND CHANNEL CROSSINGS
 phys-channels:
