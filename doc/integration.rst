@@ -38,11 +38,14 @@ Clock and reset pins
      - cluster reset, synchronous to clk
      - shared with the partners below, at least 4 clk cycles
    * - ``cfg_clk``
-     - register clock, 250 MHz, asynchronous to clk
-     - must run whenever the block is to start a window
+     - register clock, 250 MHz or slower, down to 40 MHz, asynchronous to clk
+     - must run whenever the block is to start a window. It may stop while a
+       window runs, and ``DROPS`` takes that window's drops when it runs
+       again.
    * - ``cfg_rst_n``
      - register reset, synchronous to cfg_clk
-     - at least 4 cfg_clk cycles
+     - at least 4 cfg_clk cycles, with clk running in at least the last 4
+       clk cycles of it
    * - ``scan_en``
      - test controller
      - held low in functional operation
@@ -85,8 +88,9 @@ The register host sits on ``cfg_clk`` and uses the request and acknowledge
 protocol of the Interface specification, section "Registers".
 
 - A ``CONFIG`` write is acknowledged only after the clk domain has taken the
-  value. This takes about 4 cfg_clk cycles, and it waits for as long as
-  ``rst_n`` is asserted. The host must not time out a write while the core
+  value. ``reg_ack`` comes in the 7th cfg_clk cycle after the edge that
+  first sees the write when the crossing is idle, by the 11th while a fetch
+  is in flight, and it waits for as long as ``rst_n`` is asserted. The host must not time out a write while the core
   is in reset.
 - A write applies to the next window that starts after its acknowledge. To
   change dimensions for a known window, the host writes ``CONFIG`` and waits
@@ -113,8 +117,8 @@ Activation buffer
   ``act``, in request order. Beat data is elements 32c to 32c+31 of the
   slot's vector.
 - The block keeps up to 16 requests outstanding. The chain runs at one beat
-  per cycle while the buffer's latency, from request accepted to beat
-  presented, stays below 14 cycles. A longer latency is legal but lowers
+  per cycle while the buffer's latency, counted from the edge that accepts
+  the request to the edge that can take its beat, stays below 14 cycles. A longer latency is legal but lowers
   throughput.
 - Each (slot, chunk) is read once per pass of each of the token's experts,
   so up to 2 x 16 times per window at ``ROWS = 8``. The buffer must keep a
@@ -159,6 +163,10 @@ space is ``32 x 16 x Pmax`` words, 8,192 words (256 KiB) at ``ROWS = 8``.
   is then high whenever a read is outstanding and never depends on
   ``res_ready``. The buffer may therefore serve reads and writes in one
   pipeline, and it may stall reads behind writes.
+- The throughput figures hold while the buffer answers a read-back within
+  6 cycles from in_dim 1024 on and within 17 cycles at in_dim 2048, counted
+  from the edge that accepts ``rb_req`` to the edge that can take
+  ``rb_valid``.
 - ``res_final`` marks a word's final value. After ``res_last`` every slot
   below ``window`` holds its final value in each of its words.
 - The next window writes the same addresses again, and the block gives no
@@ -170,8 +178,13 @@ Scan
 ----
 
 The block has full scan with mux-D flops. In shift mode ``scan_en`` is high
-and the tester drives both ``clk`` and ``cfg_clk`` at 10 ns. Capture is
-timed by the functional constraints.
+and the tester drives both ``clk`` and ``cfg_clk`` at 10 ns. The tester
+changes ``scan_en`` 1.0 to 1.5 ns after a rising edge of ``clk``, and the
+change reaches every SE pin and clock gate test pin before the next rising
+edge, so capture may follow it by one shift period (10 ns). The shift
+constraints time ``scan_en`` that way at both levels: the top passes it to
+the tiles within 6.97 ns of the edge, and each tile keeps 3 ns for its own
+SE net. Capture is timed by the functional constraints.
 
 .. list-table::
    :header-rows: 1

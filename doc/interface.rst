@@ -88,7 +88,7 @@ Operation of a window
    least one row below ``out_dim``. The order of words is free, except that
    for one address the ``first`` partial is written before the final word.
    Words whose rows all lie at or beyond ``out_dim`` are never written.
-6. After the last expert's results, the zero words of slots with no surviving
+6. After every expert's results, the zero words of slots with no surviving
    expert are written, in slot, pass, tile order.
 7. The window's last write carries ``res_last``. It is the window's end.
 
@@ -134,7 +134,8 @@ partners.
    * - ``cfg_clk``
      - in
      - 1
-     - register clock, 250 MHz, asynchronous to clk
+     - register clock, 250 MHz or slower, down to 40 MHz, asynchronous to
+       clk
    * - ``cfg_rst_n``
      - in
      - 1
@@ -274,8 +275,9 @@ Activation requests
 The block keeps at most 16 activation requests outstanding (accepted on
 ``act_req`` and not yet answered on ``act``). ``act_ready`` is low while
 none is outstanding, so an unrequested beat is never taken. With one
-outstanding request per cycle and a buffer latency below 14 cycles the
-chain runs at one beat per cycle.
+outstanding request per cycle and a buffer latency, counted from the edge
+that accepts the request to the edge that can take its beat, below 14
+cycles, the chain runs at one beat per cycle.
 
 Weight streams
 ~~~~~~~~~~~~~~
@@ -301,6 +303,13 @@ high whenever a read is outstanding and never waits on ``res_ready``. The
 buffer must return read data in request order and must make a write visible
 to every read request accepted in a later cycle.
 
+The block holds up to four second words waiting for their partials. The
+figures of the specification's "Throughput" section hold for experts of
+second words from in_dim 1024 on while the read-back latency, counted from
+the edge that accepts ``rb_req`` to the edge that can take ``rb_valid``, is
+at most 6 cycles, and at in_dim 2048 while it is at most 17 cycles. A
+longer latency is legal but lowers throughput.
+
 Registers
 ---------
 
@@ -311,10 +320,12 @@ request is first seen at the edge where ``reg_req`` is sampled high after an
 idle cycle or after an ack cycle, so the host may keep ``reg_req`` high
 across an ack to start the next request, and a ``reg_req`` that is high
 when cfg_rst_n ends is taken as a new request. Every read, and every write
-other than a ``CONFIG`` write, is answered in the cycle after the request is
-first seen. A ``CONFIG`` write is answered once the clk domain has taken the value
-into its pending copy. It therefore waits while rst_n is asserted and for one
-round trip of the crossing (about 4 cfg_clk cycles) otherwise.
+other than a ``CONFIG`` write, is answered with ``reg_ack`` high in the second
+cycle after the edge that first sees the request. A ``CONFIG`` write is
+answered once the clk domain has taken the value into its pending copy. With
+the crossing idle, ``reg_ack`` comes in the 7th cfg_clk cycle after the edge
+that first sees the write, and while a fetch is in flight it comes by the
+11th. The write also waits for as long as rst_n is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +354,8 @@ round trip of the crossing (about 4 cfg_clk cycles) otherwise.
      - read
      - [0] CONFIGURED
      - 0
-     - the clk domain holds a configuration fetched since its last reset;
+     - 1 when the clk domain holds a configuration fetched since its last
+       reset, 0 from cfg_rst_n until the fetch that follows it is answered;
        other bits read 0
    * - 3
      - reserved
@@ -363,16 +375,22 @@ Configuration timing
 
 The clk domain keeps a pending copy of ``CONFIG`` and an active copy that the
 running window uses. The pending copy becomes active when a window's first
-score beat is accepted. A ``CONFIG`` write whose ``reg_ack`` comes before the
-first score beat of a window is offered therefore applies to that window. A
-write acknowledged after that applies to a later window. One still
-unacknowledged when the window starts may apply to either. A window never
+score beat is accepted. A ``CONFIG`` write whose ``reg_ack`` comes before a
+window's first score beat is accepted applies to that window, and one
+acknowledged later may apply to that window or a later one. A window never
 runs with part of a write.
 
 After its own reset the clk domain fetches ``CONFIG`` again and keeps
 ``score_ready`` low until the fetched value has arrived and become active.
 It also fetches again after it sees cfg_rst_n, and holds off the next
-window start (not a running window) until that fetch is answered.
+window start (not a running window) until that fetch is answered. The clk
+domain sees cfg_rst_n through a copy taken from the pin's first cfg_clk
+register through two clk stages, so the copy lags the pin by up to one
+cfg_clk cycle plus 3 clk cycles, at both ends of the reset. A window that
+starts within that lag after the pin falls may run with the old
+configuration. For example, with cfg_rst_n falling just after a cfg_clk
+edge, a first score beat accepted 7 clk edges later still starts a window
+with the old configuration.
 
 Drop count
 ~~~~~~~~~~
@@ -380,10 +398,12 @@ Drop count
 ``DROPS`` counts first-choice and second-choice drops together. A read never
 waits on the clk domain. A drop is visible in ``DROPS`` within 4 cfg_clk
 cycles plus 4 clk cycles of the score beat that caused it. Successive reads
-never decrease, except across cfg_rst_n. Drops in the clk cycles in which
-the clk domain sees cfg_rst_n (its synchronized copy, up to 4 clk cycles
-after the pin, for the pin's length) are not counted. rst_n does not change
-the count.
+never decrease, except across cfg_rst_n. Drops of score beats accepted
+while cfg_rst_n is asserted are not counted, and those of beats accepted
+within the lag of the clk domain's copy after it rises (up to one cfg_clk
+cycle plus 3 clk cycles, see "Configuration timing") may be lost. rst_n does
+not change the count, and the drops of every score beat accepted before edge
+0 of rst_n (see "Resets") are counted.
 
 Resets
 ------
@@ -416,7 +436,8 @@ R+1.
        reset value and starts a fetch of ``CONFIG``; leaves the register
        block and ``DROPS`` as they are
    * - ``cfg_rst_n``
-     - 4 cfg_clk cycles
+     - 4 cfg_clk cycles, with clk running in at least the last 4 clk cycles
+       of it
      - sets ``CONFIG`` to its reset value and ``DROPS`` to 0, clears the clk
        domain's drop counters, abandons a register request in progress and
        makes the clk domain fetch the configuration before its next window;

@@ -131,6 +131,13 @@ result port when ``C < 16`` (in_dim below 512). The busy bits then stall the
 chain, and the smallest case (in_dim 32, one token) is the drain
 back-pressure test.
 
+A ``second`` word also waits in one of four pending entries for its
+partial to come back, for about 6 cycles plus the read-back latency. An
+expert of second words therefore keeps ``C x P x n`` from in_dim 1024 on
+while the read-back answers within 6 cycles (17 at in_dim 2048), as given
+in the Interface specification, section "Read-back". At in_dim 512 such an
+expert is bound by the pending entries, at about twice that figure.
+
 Between windows the block idles while the last pass drains (128 words
 through the combine), the next window's scores are routed and the first
 weight blocks fill. We estimate about 160 cycles per window. The workload
