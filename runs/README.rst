@@ -335,6 +335,26 @@ Runs
      - 0
      - 1,707 router violations after pass 1
      -
+   * - 22 tile rebuilt from an empty folder
+     - f84a552
+     - tile
+     - repair stage (stopped by its route check)
+     - -7.9 on the extracted route, before repair
+     - 0 at global route
+     - +0.3 on the extracted route, before repair
+     - 0
+     - 396 router violations after the repair stage
+     - 5,129.3 after the tree
+   * - 22 top synthesis, four pending entries
+     - this commit
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 49,569 cells
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

@@ -13,7 +13,8 @@ queues, sequencer, combine and register block in a column at the west end.
 
 ![routed tile: weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
-The design is **not signed off**. The RTL is frozen (runs/10). The outline
+The design is **not signed off**. The RTL was frozen at runs/10 and changed
+once since, in the combine's pending second words (runs/22). The outline
 declared there (877.014 x 205.2 um) takes the tile at 95.31 um, and the top
 column, widened since for routing (runs/11, runs/14), makes it 900.774 x
 205.2 um (184,839 um2).
@@ -54,7 +55,10 @@ yet. From commit d87ea31 the clock gates of both levels are SLVT and the
 top's trunk runs on 0.16 um M6 and M7 wires with repeaters 200 um apart
 (runs/20); the tile rebuilt with them converged in its route and repair
 stage and was stopped in its clock leaf stage (runs/21), so neither level
-has a sign-off run on them yet. Every open item is listed in `signoff/pending`.
+has a sign-off run on them yet. A further rebuild of the tile from an empty
+folder (runs/22) routed clean but stopped in its repair stage at 396 router
+violations beside the clock gates, so the tile of runs/22 is not signed off
+either. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -69,12 +73,14 @@ says otherwise.
 | target | specification | measured | run |
 |---|---|---|---|
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
-| window figure (workload) | recorded | 25,154 cycles | same run |
+| window figure (workload) | recorded | 24,900 cycles | same run (runs/22) |
+| second-word rate | C x P x n from in_dim 512 | 256 at in_dim 1024 (read-back latency 1), 512 at in_dim 2048 (latency 17); 252 against 128 at in_dim 512, open | top bench `workload`, runs/22 |
+| scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile SE net +879.8 ps against its 3 ns share at its tree stage; the top not yet timed | runs/22 |
 | core clock, tile | 1.0 GHz at SS | setup +19.0 ps at SS, hold +1.1 ps at FF, SIGNOFF PASS | runs/15 |
 | core clock, top | 1.0 GHz at SS | setup +10.3 ps at SS, hold +3.4 ps at FF (sign-off) | runs/16 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,416 routed | `make tile-synth`, runs/07 |
-| top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 44,407 synthesized (`582ea11`), 50,240 placed | `make top-synth`, runs/14 |
-| tile utilization | 58% | 57.5% routed | runs/12 |
+| top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 49,569 synthesized with four pending entries (runs/22); 44,407 (`582ea11`) and 50,240 placed before | `make top-synth`, runs/14 |
+| tile utilization | 58% (the utilization check's limit) | 57.5% routed | runs/12 |
 | SLVT share | at most 28% | tile 19.85%, top 20.47% | runs/16 (tile of runs/15) |
 | hold buffers | under 8% of cell area | tile 0.98%, top 1.46% | runs/16 (tile of runs/15) |
 | channels | at most 10 um | 26 channels, widest 7.56 um | runs/16 |
