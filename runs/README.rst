@@ -346,7 +346,7 @@ Runs
      - 396 router violations after the repair stage
      - 5,129.3 after the tree
    * - 22 top synthesis, four pending entries
-     - this commit
+     - d2ae9f8
      - top
      - synthesis
      -
