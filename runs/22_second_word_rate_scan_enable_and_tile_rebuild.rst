@@ -143,3 +143,12 @@ on M1 and M2, and 323 of them name a clock net, beside the clock gates'
 pins. The stage fails on them, so the leaf, hold and finish stages and the
 tile's sign-off did not run, and the top was not laid out. The cause was
 not found.
+
+Function checks
+---------------
+
+``signoff run --only lock,design,bench,mutants`` on the top passes (bench 16
+of 16 items, mutants 2 of 2 in 942 s), as do the coverage run and the early
+runs of both levels on the new constraints. Five mutants survive (3, 4, 8,
+91 and 108) and are listed in ``signoff/pending``; no better test was
+written for them.
