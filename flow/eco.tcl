@@ -17,6 +17,25 @@ read_db $stage_dir/$routed_db
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# CLOCK ROOT RULES
+# The tree builder gives each tree's root nets a rule of double spacing
+# (CTS_NDR_*). In runs/22 the route met it with no violation left, but the
+# repair stage's route of the same database stalled at 396 violations, and
+# 305 of them were root nets at 27 nm from a rail on M2 or 18 nm from a pin
+# on M1, legal at the default spacing, which no later pass removed. These
+# rules are taken off before anything is routed again, so the wires keep
+# their places and new wires take the default spacing. The top's own trunk
+# rule stays.
+set root_rules 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+    incr root_rules
+  }
+}
+puts "eco: clock root rules taken off $root_rules nets"
+
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(STAGE_SIGNAL_LAYERS) -clock $::env(STAGE_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(STAGE_ROUTE_ADJUSTMENT) {
