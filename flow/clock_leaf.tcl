@@ -136,8 +136,17 @@ foreach net_name [lsort [dict keys $by_net]] {
   lappend splits [list $net_name [llength $sinks] $worst [llength $moved] [$copy getName]]
   incr index
 }
+
+# NO LEAF NEAR THE LIMIT
+# The database goes on unchanged.
 if {![llength $splits]} {
-  error [format "no clock leaf within %s ps of the %s ps limit, nothing to split (worst %.2f ps)" $margin_ps $limit_ps $worst_before]
+  set file [open $reports/6_leaf_summary.rpt w]
+  puts $file [format "clock_pin_slew_typical_before_ps %.2f" $worst_before]
+  puts $file "splits 0"
+  close $file
+  puts [exec cat $reports/6_leaf_summary.rpt]
+  write_db $stage_dir/6_leaf.odb
+  exit
 }
 
 # Only the copies move in legalisation, to the nearest free sites.
