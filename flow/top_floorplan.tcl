@@ -227,9 +227,12 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # WEST PINS
 # clk sits at mid-height on the centre channel, where the clock trunk will
 # run east. The interfaces follow from north to south in the order below,
-# each half spread evenly on M4 tracks.
-set north_groups {score_* act_req_* act_valid act_ready act_data*}
-set south_groups {res_* rb_* cfg_clk reg_* rst_n cfg_rst_n scan_en scan_in* scan_out*}
+# each half spread evenly on M4 tracks. The read-back ports take the south
+# end of the north half, beside the result unit. In the south half, below
+# the result ports, their 256 data wires crossed the queues to reach it, and
+# the global route overflowed there with four pending entries (runs/23).
+set north_groups {score_* act_req_* act_valid act_ready act_data* rb_*}
+set south_groups {res_* cfg_clk reg_* rst_n cfg_rst_n scan_en scan_in* scan_out*}
 proc ports_of {block patterns} {
   set names {}
   foreach pattern $patterns {

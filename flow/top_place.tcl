@@ -55,6 +55,13 @@ foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
   repair_tie_fanout -separation 1 $library/$cell/$port
 }
 
+# SYNTHESIS BUFFERS
+# ABC buffers each high-fanout net as a chain of BUFx12f, one load per
+# stage. Placed across the result unit, the chain on its head select took
+# 27 buffers and about 700 ps, so every synthesis buffer is removed and
+# repair builds the trees from the placement.
+remove_buffers
+
 # PORT BUFFERS
 # The functional SDC holds scan_en constant, and neither buffer_ports nor
 # repair_design touch a constant net. Shift mode drives scan_en into every
