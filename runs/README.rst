@@ -355,6 +355,46 @@ Runs
      -
      -
      - 49,569 cells
+   * - 23 tile repair stage, tree rules off
+     - 6b6a4e6
+     - tile
+     - repair stage
+     - -7.9 on the extracted route, before repair
+     - 0 at global route
+     - +0.3 on the extracted route, before repair
+     - 0
+     - 0 router violations after the repair stage (10.9 minutes)
+     -
+   * - 23 tile finish and sign-off
+     - 8b9d0ab
+     - tile
+     - GDS, SIGNOFF PASS
+     - 0 (+10.5)
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 5,110.8
+   * - 23 top, pins as before, new combine
+     - d3c5744
+     - top
+     - global route (stopped on GRT-0228)
+     - 0 (+2.9 after the tree)
+     - 0
+     - +2.0 after the tree
+     - 1,067 on a probe with the tree rules off
+     -
+     - 7,870.2 at placement
+   * - 23 top, read-back ports north, ABC buffers removed
+     - 41664f1
+     - top
+     - placement
+     - -102.5
+     - -46,309.6
+     -
+     - 0 on a probe of the placement
+     -
+     - 7,631.8
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF
