@@ -74,8 +74,7 @@ set_output_delay {*}$config -max 300 [get_ports {scan_out[9]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[9]}]
 
 # The tester changes scan_en 1.0 to 1.5 ns after a clk edge, and it must
-# settle at every SE and clock gate test pin by the next edge. The cfg_clk
-# flops take it within the crossing bound below.
+# settle at every SE and clock gate test pin by the next edge.
 set_input_delay {*}$core -max 1500 [get_ports scan_en]
 set_input_delay {*}$core -min 1000 [get_ports scan_en]
 
@@ -87,6 +86,15 @@ set_input_delay {*}$core -min 1000 [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The same bound for the configuration, its toggle and the reset level.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# In shift mode the tester drives cfg_clk in phase with clk, so the cfg_clk
+# flops take scan_en by the next edge, one shift period after the clk edge
+# that it follows, in place of the crossing bound above. scan_en reaches
+# those flops only once the floorplan has swapped them for scan flops.
+set config_scan_enables [get_pins -quiet -of_objects [all_registers -clock cfg_clk] -filter "name == SE"]
+if {[llength $config_scan_enables]} {
+  # One shift period to the cfg_clk flops
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to $config_scan_enables
+}
 # The first stage resolves the capture edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # The same for the crossings into clk.

@@ -178,7 +178,7 @@ Scan
 ----
 
 The block has full scan with mux-D flops. In shift mode ``scan_en`` is high
-and the tester drives both ``clk`` and ``cfg_clk`` at 10 ns. The tester
+and the tester drives ``clk`` and ``cfg_clk`` in phase at 10 ns. The tester
 changes ``scan_en`` 1.0 to 1.5 ns after a rising edge of ``clk``, and the
 change reaches every SE pin and clock gate test pin before the next rising
 edge, so capture may follow it by one shift period (10 ns). The shift
