@@ -157,9 +157,27 @@ GRT-0228 (edge (52, 182), usage 65437) in its extra passes, so the tree
 and repair buffers bring back overflow that the placement probe did not
 have. No detailed route ran on the new combine.
 
-A further trial, outside the committed flow, widens the column (utilization
-0.32, die 920.646 um) and takes the tree builder's rules off at the end of
-the tree stage, to see whether the global route then passes.
+A further trial, outside the committed flow, widened the column
+(utilization 0.32, die 920.646 um) on the committed pin order and took the
+tree builder's rules off at the end of the tree stage. Its placement missed
+setup by 267.5 ps (act_valid to the activation slice) and its tree stage's
+repair started from -528.5 ps, so it was stopped there.
+
+scan_en at the top
+------------------
+
+Timed on the committed tree stage database with placement parasitics at SS
+and the shift constraints, the top's SE net reaches the farthest tile pin
+(tile 7) at 4,393.4 ps, of which 1,036.4 ps is the reference register's
+clock latency and 1,500 ps the input delay: 1,857 ps of net through 26
+buffers, within the 6.97 ns that the tile's own constraints allow. Hold
+from scan_en has +894.4 ps. The same run showed the paths from scan_en to
+the cfg_clk scan flops under the 1 ns clk to cfg_clk crossing bound, which
+the 1.5 ns input delay alone exceeds (-2,273.4 ps). The shift constraints
+now bound those paths by one shift period, since the tester drives both
+clocks in phase in shift mode (commit afc6c37): +6,726.6 ps on the same
+database. The early run on the synthesized netlist passes its constraint,
+exception and SDC checks with the change.
 
 Mutants
 -------

@@ -44,7 +44,7 @@ earlier combine and tile, unless the row names runs/23.
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 24,900 cycles | same run (runs/22) |
 | second-word rate | C x P x n from in_dim 512 | 256 at in_dim 1024 (read-back latency 1), 512 at in_dim 2048 (latency 17); 252 against 128 at in_dim 512, open | top bench `workload`, runs/22 |
-| scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile: +427.1 ps setup at SS on its 3 ns share, hold +990.2 ps at FF (sign-off); top: not timed on a layout | runs/23 |
+| scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile: +427.1 ps setup at SS on its 3 ns share, hold +990.2 ps at FF (sign-off); top, on its tree stage estimate: farthest tile pin at 4.39 ns against 6.97 ns, cfg_clk flops +6,726.6 ps against one shift period, no routed top timed | runs/23 |
 | core clock, tile | 1.0 GHz at SS | setup +10.5 ps at SS, hold +2.3 ps at FF, SIGNOFF PASS | runs/23 |
 | core clock, top | 1.0 GHz at SS | setup -115.9 ps and hold +2.7 ps after the tree stage (runs/23); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/23, runs/16 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,375 routed | runs/23 |
@@ -78,7 +78,8 @@ Closed:
   simulation passes on the tile of runs/23 (4 chains of 1,444 and 1,445
   flops) and passed on all 10 chains of the top netlist of runs/16.
 - scan_en is timed in shift mode at both levels, from 1.0 to 1.5 ns after a
-  clk edge, with 3 ns of the period for the tile's own SE net (runs/22).
+  clk edge, with 3 ns of the period for the tile's own SE net (runs/22), and
+  one shift period to the top's cfg_clk flops (runs/23).
 - The tile from an empty build folder to GDS and SIGNOFF PASS moe_tile
   (runs/23). The project's utilization, SLVT share and hold buffer checks
   and the scan shift simulation pass on it.
@@ -105,9 +106,9 @@ Open:
   the end since.
 - Second-word rate at in_dim 512: experts of second words take 252 cycles
   against 128, bound by the four pending entries (runs/22).
-- scan_en at the top: its own SE net and its arrival at the tile pins
-  (6.97 ns budget) are not timed on a layout, and the tile views carry no
-  scan_en arc.
+- scan_en at the top is timed only on the tree stage's placement
+  estimate, where the farthest tile pin sees it at 4.39 ns against the
+  6.97 ns budget (runs/23). No routed top has been timed in shift mode.
 - Flat insertion was 738.4 ps against the 595 ps cap, with 105.4 ps of
   skew, on the trunk before commit d87ea31 (runs/16). The 0.16 um trunk
   routed alone reaches the tile pins at 305.0 to 311.1 ps at SS (runs/20)
