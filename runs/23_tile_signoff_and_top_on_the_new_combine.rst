@@ -176,8 +176,9 @@ the cfg_clk scan flops under the 1 ns clk to cfg_clk crossing bound, which
 the 1.5 ns input delay alone exceeds (-2,273.4 ps). The shift constraints
 now bound those paths by one shift period, since the tester drives both
 clocks in phase in shift mode (commit afc6c37): +6,726.6 ps on the same
-database. The early run on the synthesized netlist passes its constraint,
-exception and SDC checks with the change.
+database. Early runs on the synthesized netlist (9 exceptions, the new
+bound left out for want of cfg_clk SE pins) and on the committed placement
+(10 exceptions) pass their constraint, exception and SDC checks.
 
 Mutants
 -------
