@@ -23,14 +23,15 @@ PASS moe_tile** (runs/23), with setup +10.5 ps at SS, hold +2.3 ps at FF and
 
 The top is not signed off. Its one whole sign-off run on a full layout
 (runs/16) was on the earlier combine and tile. Setup and hold were met
-there, but its detailed route had not converged, so the routing, DRC and
-LVS items failed on the router's leftovers. On the current RTL and tile the
-top has been placed and given its trunk and trees (runs/23). Its tree stage
+there, but its detailed route had not converged, so the routing, DRC and LVS
+items failed on the router's leftovers. On the current RTL and tile the top
+has been placed and given its trunk and trees (runs/23). Its tree stage
 misses setup by 115.9 ps on the result unit's head select and read-back
 enables, and its global route stops on overflow in the column, so no
-detailed route has run on the new combine. The column has grown with the combine, so the
-outline is 908.982 x 205.2 um (186,523 um2), against the 877.014 um
-declared at the freeze. Every open item is listed in `signoff/pending`.
+detailed route has run on the new combine. The column has grown with the
+combine, so the outline is 908.982 x 205.2 um (186,523 um2), against the
+877.014 um declared at the freeze. Every open item is listed in
+`signoff/pending`.
 
 ## Targets and measured figures
 
@@ -95,15 +96,15 @@ Open:
   passes stopped on a router error (GRT-0228, a negative edge usage). With
   the read-back ports beside the result unit and ABC's buffer chains
   removed, a global route of the placement has no overflow, but the tree
-  stage misses setup by 115.9 ps on the result unit's head select and
-  read-back enables, and the global route after the tree overflows and
-  stops the same way. The top's detailed route has never converged. In runs/16 both route stages stopped after their
-  first pass and the repair stage's route left 17,437 violations, which the
-  routing, DRC and LVS shorts rows in `signoff/pending` come from. A trial
-  without the pass cap (runs/19) went from 13,818 violations to 490 in 3.7
-  hours, nearly all on the trunk's M4 and M5 drops and beside the weight
-  ports' tracks. Commit 8337d93 removes both causes, and no route has run to
-  the end since.
+  stage misses setup by 115.9 ps on the result unit's head select and read-
+  back enables, and the global route after the tree overflows and stops the
+  same way. The top's detailed route has never converged. In runs/16 both
+  route stages stopped after their first pass and the repair stage's route
+  left 17,437 violations, which the routing, DRC and LVS shorts rows in
+  `signoff/pending` come from. A trial without the pass cap (runs/19) went
+  from 13,818 violations to 490 in 3.7 hours, nearly all on the trunk's M4
+  and M5 drops and beside the weight ports' tracks. Commit 8337d93 removes
+  both causes, and no route has run to the end since.
 - Second-word rate at in_dim 512: experts of second words take 252 cycles
   against 128, bound by the four pending entries (runs/22).
 - scan_en at the top is timed only on the tree stage's placement
