@@ -395,6 +395,16 @@ Runs
      - 0 on a probe of the placement
      -
      - 7,631.8
+   * - 23 top, the same, tree stage and global route
+     - 41664f1
+     - top
+     - global route (stopped on GRT-0228)
+     - -115.9 after the tree
+     - -61,348.7 after the tree
+     - +2.7 after the tree
+     - overflow, not counted
+     -
+     -
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF
