@@ -99,4 +99,16 @@ if {[llength $failures]} {
   foreach failure $failures { puts "FAIL: $failure" }
   error "clock tree checks failed"
 }
+# TREE ROOT RULES
+# The tree builder gives its root nets double spacing (CTS_NDR_*, 293 nets).
+# With them the route stage's global route overflowed in the column and its
+# extra passes stopped on GRT-0228, an edge usage of 65437. Without them the
+# same database routed globally with no overflow in 4.4 minutes (runs/23).
+# The top's trunk rule stays.
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [string match CTS_NDR_* [$rule getName]]} {
+    $net setNonDefaultRule NULL
+  }
+}
 write_db $build/5_cts.odb
