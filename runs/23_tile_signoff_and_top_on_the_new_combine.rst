@@ -157,6 +157,33 @@ GRT-0228 (edge (52, 182), usage 65437) in its extra passes, so the tree
 and repair buffers bring back overflow that the placement probe did not
 have. No detailed route ran on the new combine.
 
+Probes of that tree stage database show the cause of the overflow after the
+tree: with the tree builder's rules taken off (293 root nets), its global
+route ends with no overflow, in 3.2 minutes without the SDC and in 4.4
+minutes with it (1,532 clock nets held to M5 to M7, 30 extra passes, 18.9%
+of the capacity used). The top's tree stage now takes those rules off
+before it writes its database, as the tile's repair stage does.
+
+With that change (commit 54ce2ad) the route stage ran again on the same
+tree (setup -115.9 ps and hold +2.7 ps once more). Its global route ended
+with no overflow in 4.8 minutes, after 30 extra passes. Repair on global
+route parasitics (19.8 minutes, 98.6 um2 added) left::
+
+    overflow 0
+    setup_worst_ps -372.6
+    setup_tns_ps -59464.6
+    hold_worst_ps 3.7
+    FAIL: setup slack -372.6 ps at global route is below -40 ps
+
+The worst paths run from ``act_valid`` (450 ps input budget) to the enables
+of the activation slice's 256 data flops. On this pin order the activation
+pins lie at y 144.7 to 181.5 um, while the fork spans y 10.3 to 148.8 um.
+The stage stops at its floor before detailed routing. Each of the three
+worst groups on the new combine (the result slice's head select, the
+read-back slice's enables and the activation slice's enables) is one signal
+that fans out to a 256-bit slice within a cycle. Which group binds depends
+on where the placer puts that slice.
+
 A further trial, outside the committed flow, widened the column
 (utilization 0.32, die 920.646 um) on the committed pin order and took the
 tree builder's rules off at the end of the tree stage. Its placement missed

@@ -405,6 +405,16 @@ Runs
      - overflow, not counted
      -
      -
+   * - 23 top, tree root rules off after the tree
+     - 54ce2ad
+     - top
+     - global route (stopped at its setup floor)
+     - -372.6
+     - -59,464.6
+     - +3.7
+     - 0
+     -
+     - 153,838.8 with the tiles
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

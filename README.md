@@ -25,12 +25,13 @@ The top is not signed off. Its one whole sign-off run on a full layout
 (runs/16) was on the earlier combine and tile. Setup and hold were met
 there, but its detailed route had not converged, so the routing, DRC and LVS
 items failed on the router's leftovers. On the current RTL and tile the top
-has been placed and given its trunk and trees (runs/23). Its tree stage
-misses setup by 115.9 ps on the result unit's head select and read-back
-enables, and its global route stops on overflow in the column, so no
-detailed route has run on the new combine. The column has grown with the
-combine, so the outline is 908.982 x 205.2 um (186,523 um2), against the
-877.014 um declared at the freeze. Every open item is listed in
+has been placed, given its trunk and trees, and routed globally with no
+overflow (runs/23). Setup is missed by 115.9 ps after the tree and by 372.6
+ps at global route, on single signals that fan out to the 256-bit port
+slices (activation and read-back enables, the result slice's head select).
+The route stage therefore stops before detailed routing. The column has
+grown with the combine, so the outline is 908.982 x 205.2 um (186,523 um2),
+against the 877.014 um declared at the freeze. Every open item is listed in
 `signoff/pending`.
 
 ## Targets and measured figures
@@ -47,7 +48,7 @@ earlier combine and tile, unless the row names runs/23.
 | second-word rate | C x P x n from in_dim 512 | 256 at in_dim 1024 (read-back latency 1), 512 at in_dim 2048 (latency 17); 252 against 128 at in_dim 512, open | top bench `workload`, runs/22 |
 | scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile: +427.1 ps setup at SS on its 3 ns share, hold +990.2 ps at FF (sign-off); top, on its tree stage estimate: farthest tile pin at 4.39 ns against 6.97 ns, cfg_clk flops +6,726.6 ps against one shift period, no routed top timed | runs/23 |
 | core clock, tile | 1.0 GHz at SS | setup +10.5 ps at SS, hold +2.3 ps at FF, SIGNOFF PASS | runs/23 |
-| core clock, top | 1.0 GHz at SS | setup -115.9 ps and hold +2.7 ps after the tree stage (runs/23); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/23, runs/16 |
+| core clock, top | 1.0 GHz at SS | setup -115.9 ps after the tree stage and -372.6 ps at global route, hold +3.7 ps (runs/23); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/23, runs/16 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized, 34,375 routed | runs/23 |
 | top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 49,569 synthesized, 56,704 placed | runs/22, runs/23 |
 | tile utilization | 58% (the utilization check's limit) | 57.96% routed | runs/23 |
@@ -93,18 +94,17 @@ Open:
 - The top's layout on the current RTL and tile (runs/23). With the pins as
   before, the tree stage met setup (+2.9 ps) but the global route overflowed
   where the read-back and result wires crossed the queues, and its extra
-  passes stopped on a router error (GRT-0228, a negative edge usage). With
-  the read-back ports beside the result unit and ABC's buffer chains
-  removed, a global route of the placement has no overflow, but the tree
-  stage misses setup by 115.9 ps on the result unit's head select and read-
-  back enables, and the global route after the tree overflows and stops the
-  same way. The top's detailed route has never converged. In runs/16 both
+  passes stopped on a router error (GRT-0228). The read-back ports now sit
+  beside the result unit, ABC's buffer chains are removed before placement,
+  and the tree builder's root rules are taken off after the tree. The global
+  route then ends with no overflow, but setup is missed by 372.6 ps there,
+  on act_valid to the activation slice's enables, and the route stage stops
+  at its floor. The fix expected next is in the RTL: a registered copy of
+  each slice's enable and of the result's head select ahead of the 256-bit
+  fan-outs. The top's detailed route has never converged. In runs/16 both
   route stages stopped after their first pass and the repair stage's route
   left 17,437 violations, which the routing, DRC and LVS shorts rows in
-  `signoff/pending` come from. A trial without the pass cap (runs/19) went
-  from 13,818 violations to 490 in 3.7 hours, nearly all on the trunk's M4
-  and M5 drops and beside the weight ports' tracks. Commit 8337d93 removes
-  both causes, and no route has run to the end since.
+  `signoff/pending` come from.
 - Second-word rate at in_dim 512: experts of second words take 252 cycles
   against 128, bound by the four pending entries (runs/22).
 - scan_en at the top is timed only on the tree stage's placement
