@@ -183,7 +183,7 @@ def case_workload(rows):
     rng = random.Random(11)
     pairs = ((0, 1), (0, 2), (1, 2))
     beats = [pair_beat(rng, *pairs[s % 3]) for s in range(12)]
-    return [mm.Window(rows, 2048, 2048, beats, 0x101)] + case_second_rate(rows)
+    return [mm.Window(rows, 2048, 2048, beats, 0x101)] + case_second_rate(rows) + case_second_turns(rows)
 
 
 def case_random(rows, seed):
@@ -307,18 +307,43 @@ def paired_window(rng, rows, in_dim, out_dim=128, window=32):
     return mm.Window(rows, in_dim, out_dim, beats, rng.randrange(1, 1 << 18))
 
 
+def rotated_window(rng, rows, in_dim, out_dim, window=32):
+    """Token s ranks experts s mod 8 and (s + 1) mod 8 above all others."""
+    beats = []
+    for slot in range(window):
+        gates = [rng.randrange(1, 256) for _ in range(2)]
+        scores = [rng.randrange(min(gates)) for _ in range(mm.NUM_EXPERTS)]
+        scores[slot % 8], scores[(slot + 1) % 8] = gates
+        beats.append(mm.beat_of_scores(scores))
+    return mm.Window(rows, in_dim, out_dim, beats, rng.randrange(1, 1 << 18))
+
+
+def eight_each(window):
+    for expert in range(mm.NUM_EXPERTS):
+        assert len(window.routing.queues[expert]) == (8 if expert < 8 else 0)
+    assert window.routing.drops == 0
+    return window
+
+
 # Experts 0 to 7 hold eight tokens each. The even ones write only first partials
 # and the odd ones only second words, which read the partials back.
 def case_second_rate(rows):
     windows = []
     for in_dim in (512, 1024, 2048):
         rng = random.Random(in_dim + rows)
-        window = paired_window(rng, rows, in_dim)
-        for expert in range(mm.NUM_EXPERTS):
-            assert len(window.routing.queues[expert]) == (8 if expert < 8 else 0)
-        assert window.routing.drops == 0
-        windows.append(window)
+        windows.append(eight_each(paired_window(rng, rows, in_dim)))
     return windows
+
+
+# In the rotated windows expert 0 writes only first partials and expert 7 only
+# second words, while experts 1 to 6 turn between the two at every token.
+def case_second_turns(rows):
+    rng = random.Random(512 + rows + 1)
+    return [
+        eight_each(rotated_window(rng, rows, 512, 128)),
+        eight_each(rotated_window(rng, rows, 512, 256)),
+        eight_each(paired_window(rng, rows, 512, 256)),
+    ]
 
 
 def case_rows(rows):

@@ -107,58 +107,103 @@ module top_result
     end
   end
 
-  // PENDING SECONDS
-  // Each pending entry keeps the room for its read-back answer, so rb_ready
-  // never waits on the result port.
+  // RESULT QUEUE
+  // Once a second word waits for its read-back, every later product queues
+  // behind it, first words too. The port then writes in product order at a
+  // fixed lag, so a turn of the stream from first to second words costs no
+  // port cycle. Each entry keeps the room for its read-back answer, so
+  // rb_ready never waits on the result port.
   logic [PEND_DEPTH-1:0][AW-1:0]                     pend_addr;
   logic [PEND_DEPTH-1:0][WORD_LANES-1:0]             pend_strb;
   logic [PEND_DEPTH-1:0][ROWS-1:0][SUM_BITS-1:0]     pend_value;
+  logic [PEND_DEPTH-1:0] pend_second;               // waits for a read-back
+  logic [PEND_DEPTH-1:0] pend_final;
+  logic [PEND_DEPTH-1:0] pend_done;
+  logic [PEND_DEPTH-1:0] pend_partial;              // first word not yet written
   logic [PEND_W:0] pend_tail;                       // index and wrap bit
   logic [PEND_W:0] pend_request;
-  logic [PEND_W:0] pend_return;
   logic [PEND_W:0] pend_head;
   logic       pend_room;
-  logic       pend_summed;
+  logic       queue_empty;
+  logic       head_ready;
   logic       pend_unrequested;
+  logic       request_open;
+  logic       request_second;
+  logic       request_step;
   logic       pend_alloc;
   logic       pend_take;
+  logic       take_product;
+  logic       write_ready;
+  logic [ROWS-1:0][SUM_BITS-1:0] product_value;
   logic       rb_issue;
   logic       rb_slice_ready;
   logic       rb_back;
   logic [WORD_LANES*PART_W-1:0] rb_word;
   logic [AW-1:0] read_addr;
+  logic [PEND_W-1:0] read_entry;
   logic       partial_held;
   logic       pend_returning;
 
   assign pend_room        = (pend_tail - pend_head) != (PEND_W+1)'(PEND_DEPTH);
-  assign pend_summed      = pend_return != pend_head;
+  assign queue_empty      = pend_tail == pend_head;
+  assign take_product     = write_ready & queue_empty & product_valid & (product_kind != KIND_SECOND);
+  assign pend_alloc       = product_valid & pend_room & ~take_product;
   assign pend_unrequested = pend_tail != pend_request;
-  assign pend_returning   = rb_back & (pend_request != pend_return);
-  assign pend_alloc       = product_valid & (product_kind == KIND_SECOND) & pend_room;
+
   // With no older entry unrequested, a new entry's read goes out in the
-  // cycle of its allocation, one cycle ahead of its own register.
-  assign read_addr        = pend_unrequested ? pend_addr[pend_request[PEND_W-1:0]] : product_addr;
-  assign rb_issue         = (pend_unrequested | pend_alloc) & ~partial_held & rb_slice_ready;
+  // cycle of its allocation, one cycle ahead of its own register. Entries
+  // that need no read are stepped over.
+  assign request_open   = pend_unrequested | pend_alloc;
+  assign request_second = pend_unrequested ? pend_second[pend_request[PEND_W-1:0]] : (product_kind == KIND_SECOND);
+  assign read_entry     = pend_unrequested ? pend_request[PEND_W-1:0] : pend_tail[PEND_W-1:0];
+  assign read_addr      = pend_unrequested ? pend_addr[pend_request[PEND_W-1:0]] : product_addr;
+  assign rb_issue       = request_open & request_second & ~partial_held & rb_slice_ready;
+  assign request_step   = request_open & (~request_second | rb_issue);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_tail    <= '0;
       pend_request <= '0;
-      pend_return  <= '0;
       pend_head    <= '0;
     end else begin
       if (pend_alloc) begin
         pend_tail <= pend_tail + 1'b1;
       end
-      if (rb_issue) begin
+      if (request_step) begin
         pend_request <= pend_request + 1'b1;
-      end
-      if (pend_returning) begin
-        pend_return <= pend_return + 1'b1;
       end
       if (pend_take) begin
         pend_head <= pend_head + 1'b1;
       end
+    end
+  end
+
+  // READS IN FLIGHT
+  // Answers come back in request order, so a FIFO of entry numbers names
+  // the entry of each answer.
+  logic [PEND_DEPTH-1:0][PEND_W-1:0] read_order;
+  logic [PEND_W:0]                   reads_issued;
+  logic [PEND_W:0]                   reads_returned;
+
+  assign pend_returning = rb_back & (reads_issued != reads_returned);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reads_issued   <= '0;
+      reads_returned <= '0;
+    end else begin
+      if (rb_issue) begin
+        reads_issued <= reads_issued + 1'b1;
+      end
+      if (pend_returning) begin
+        reads_returned <= reads_returned + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_issue) begin
+      read_order[reads_issued[PEND_W-1:0]] <= read_entry;
     end
   end
 
@@ -191,7 +236,7 @@ module top_result
     return saturate(ROUND_W'(quotient) + $signed({{(ROUND_W-1){1'b0}}, round_up}));
   endfunction
 
-  // A pending entry holds its product plus half a step, so that the sum
+  // A second word's entry holds its product plus half a step, so that the sum
   // with the read-back word rounds by truncation: a zero fraction left
   // after the bias is a tie, which goes to the even neighbour.
   localparam logic [SUM_BITS-1:0] HALF_STEP = SUM_BITS'(128);
@@ -208,10 +253,11 @@ module top_result
   // ahead, which keeps the entry select out of the adder's path. An entry is
   // written at least two edges before its answer comes back.
   logic [PEND_W-1:0]             return_next;
+  logic [PEND_W-1:0]             return_entry;
   logic [ROWS-1:0][SUM_BITS-1:0] return_operand;
   logic [ROWS-1:0][SUM_BITS-1:0] return_sum;
 
-  assign return_next = pend_return[PEND_W-1:0] + PEND_W'(pend_returning);
+  assign return_next = read_order[reads_returned[PEND_W-1:0] + PEND_W'(pend_returning)];
 
   // ENTRY SELECTS
   // The entries are read through and-or selects decoded from the pointers.
@@ -221,6 +267,12 @@ module top_result
   logic [ROWS-1:0][SUM_BITS-1:0] head_value;
   logic [AW-1:0]                 head_addr;
   logic [WORD_LANES-1:0]         head_strb;
+  logic                          head_final;
+  logic                          head_done;
+
+  assign head_final = |(pend_final & head_select);
+  assign head_done  = |(pend_done & head_select);
+  assign head_ready = ~queue_empty & head_done;
 
   always_comb begin
     return_pick = '0;
@@ -239,6 +291,7 @@ module top_result
 
   always_ff @(posedge clk) begin
     return_operand <= return_pick;
+    return_entry   <= return_next;
   end
 
   // A returned entry holds its final word, rounded here, so that the
@@ -250,6 +303,17 @@ module top_result
     end
   end
 
+  logic [ROWS-1:0][SUM_BITS-1:0] alloc_value;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      alloc_value[r] = product_value[r];
+      if (product_kind == KIND_SECOND) begin
+        alloc_value[r] = SUM_BITS'($signed(product_lanes[r])) + HALF_STEP;
+      end
+    end
+  end
+
   logic [PEND_DEPTH-1:0] pend_clk;
 
   for (genvar slot = 0; slot < PEND_DEPTH; slot++) begin : g_pend
@@ -257,7 +321,7 @@ module top_result
     logic return_here;
 
     assign alloc_here  = pend_alloc & (pend_tail[PEND_W-1:0] == PEND_W'(slot));
-    assign return_here = pend_returning & (pend_return[PEND_W-1:0] == PEND_W'(slot));
+    assign return_here = pend_returning & (return_entry == PEND_W'(slot));
 
     moe_clock_gate u_gate (
       .clk         (clk),
@@ -268,25 +332,40 @@ module top_result
 
     logic [AW-1:0]                 entry_addr;
     logic [WORD_LANES-1:0]         entry_strb;
+    logic                          entry_second;
+    logic                          entry_final;
+    logic                          entry_done;
     logic [ROWS-1:0][SUM_BITS-1:0] entry_value;
 
     always_ff @(posedge pend_clk[slot]) begin
       if (alloc_here) begin
-        entry_addr <= product_addr;
-        entry_strb <= product_strb;
+        entry_addr   <= product_addr;
+        entry_strb   <= product_strb;
+        entry_second <= product_kind == KIND_SECOND;
+        entry_final  <= product_kind != KIND_FIRST;
+        entry_done   <= product_kind != KIND_SECOND;
+      end else begin
+        entry_done   <= 1'b1;
       end
-      for (int r = 0; r < ROWS; r++) begin
-        if (alloc_here) begin
-          entry_value[r] <= SUM_BITS'($signed(product_lanes[r])) + HALF_STEP;
-        end else begin
-          entry_value[r] <= return_sum[r];
-        end
+      entry_value <= alloc_here ? alloc_value : return_sum;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pend_partial[slot] <= 1'b0;
+      end else if (alloc_here) begin
+        pend_partial[slot] <= product_kind == KIND_FIRST;
+      end else if (pend_take && head_select[slot]) begin
+        pend_partial[slot] <= 1'b0;
       end
     end
 
-    assign pend_addr[slot]  = entry_addr;
-    assign pend_strb[slot]  = entry_strb;
-    assign pend_value[slot] = entry_value;
+    assign pend_addr[slot]   = entry_addr;
+    assign pend_strb[slot]   = entry_strb;
+    assign pend_second[slot] = entry_second;
+    assign pend_final[slot]  = entry_final;
+    assign pend_done[slot]   = entry_done;
+    assign pend_value[slot]  = entry_value;
   end
 
   // READ-BACK PORTS
@@ -392,26 +471,21 @@ module top_result
   end
 
   // WRITE SELECT
-  // Finished seconds go first, so that the pending entries drain before new
-  // products arrive.
-  logic                          write_ready;
+  // A product goes straight to the port only while the queue is empty.
   logic [AW-1:0]                 write_addr;
   logic [WORD_LANES-1:0]         write_strb;
   logic [ROWS-1:0][SUM_BITS-1:0] write_value;
   logic                          write_final;
   logic                          write_last;
-  logic                          take_product;
-  logic [ROWS-1:0][SUM_BITS-1:0] product_value;
 
-  assign pend_take     = write_ready & pend_summed;
-  assign take_product  = write_ready & ~pend_summed & product_valid & (product_kind != KIND_SECOND);
-  assign fill_take     = write_ready & ~pend_summed & ~product_valid & (fill_state == FILL_WORDS);
+  assign pend_take     = write_ready & head_ready;
+  assign fill_take     = write_ready & queue_empty & ~product_valid & (fill_state == FILL_WORDS);
   assign write_load    = pend_take | take_product | fill_take;
-  assign product_ready = (product_kind == KIND_SECOND) ? pend_room : (write_ready & ~pend_summed);
+  assign product_ready = pend_room;
   assign write_last    = totals_valid & (produced == total_minus_one);
 
   // A product is rounded on its own lanes, so that the entry select stays
-  // out of the rounding path. Pending entries already hold final words.
+  // out of the rounding path. Entries already hold final words.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
       product_value[r] = SUM_BITS'($signed(product_lanes[r]));
@@ -422,11 +496,11 @@ module top_result
   end
 
   always_comb begin
-    if (pend_summed) begin
+    if (!queue_empty) begin
       write_addr  = head_addr;
       write_strb  = head_strb;
       write_value = head_value;
-      write_final = 1'b1;
+      write_final = head_final;
     end else if (product_valid) begin
       write_addr  = product_addr;
       write_strb  = product_strb;
@@ -441,21 +515,30 @@ module top_result
   end
 
   // PARTIALS NOT YET ACCEPTED
-  // A read waits while the partial at its address is still in the result
-  // slice. Its partial came through the product port ahead of it, so no
-  // partial that enters later has the same address, and reads of other
-  // addresses go on while partials stream out.
+  // A read waits while the partial at its address is still in the queue or
+  // in the result slice. Its partial came through the product port ahead of
+  // it, so no partial that enters later has the same address, and reads of
+  // other addresses go on while partials stream out.
   logic                                   res_fire;
   logic                                   held_valid;
   logic [AW+WORD_LANES*PART_W+WORD_LANES+1:0] held_word;
   logic [AW-1:0]                          held_addr;
   logic                                   held_final;
+  logic [PEND_DEPTH-1:0]                  queued_partial;
 
   assign res_fire     = res_valid & res_ready;
   assign held_addr    = held_word[$left(held_word) -: AW];
   assign held_final   = held_word[1];
+
+  always_comb begin
+    for (int slot = 0; slot < PEND_DEPTH; slot++) begin
+      queued_partial[slot] = pend_partial[slot] & (pend_addr[slot] == read_addr);
+    end
+  end
+
   assign partial_held = (res_valid & ~res_final & (res_addr == read_addr))
-                      | (held_valid & ~held_final & (held_addr == read_addr));
+                      | (held_valid & ~held_final & (held_addr == read_addr))
+                      | (|queued_partial);
 
   logic [WORD_LANES*PART_W-1:0] write_word;
 

@@ -7,9 +7,9 @@ module sapphirine_moe_tb;
   localparam int PW = moe_pkg::pass_w(ROWS);
   localparam int AW = moe_pkg::addr_w(ROWS);
   localparam real CFG_PERIOD_NS = 4.0;
-  localparam int SECOND_RATE_512_LATENCY = 2;
-  localparam int SECOND_RATE_1024_LATENCY = 18;
-  localparam int SECOND_RATE_2048_LATENCY = 41;
+  localparam int SECOND_RATE_512_LATENCY = 4;
+  localparam int SECOND_RATE_1024_LATENCY = 12;
+  localparam int SECOND_RATE_2048_LATENCY = 28;
 
   // CLOCKS AND RESETS
   logic clk = 0;
@@ -528,6 +528,9 @@ module sapphirine_moe_tb;
     run_second_rate(2, SECOND_RATE_1024_LATENCY);
     run_second_rate(3, 1);
     run_second_rate(3, SECOND_RATE_2048_LATENCY);
+
+    // Records 4 to 6 turn between first and second words at in_dim 512.
+    run_second_turns(4);
   endtask
 
   task automatic run_random();
@@ -844,8 +847,12 @@ module sapphirine_moe_tb;
     return kind;
   endfunction
 
+  string late_spans;   // spans over C x P x n held for the verdict at the end of the run
+
   // Each span runs from the last activation beat of the expert before to the expert's own last beat.
-  task automatic run_second_rate(int record, int default_latency);
+  // A run given a figure name prints one figure, the worst span of any kind, and leaves its spans over
+  // C x P x n in late_spans, so every window of the run is measured before the verdict.
+  task automatic run_second_rate(int record, int default_latency, string figure = "");
     int unsigned cfg_word = rec_config(record);
     int read_latency = default_latency;
     int chunks = cfg_in_dim(cfg_word) / 32;
@@ -856,6 +863,7 @@ module sapphirine_moe_tb;
     longint span;
     longint bound;
     longint worst [string];
+    longint worst_any = 0;
     string figure_suffix;
     string over = "";
     bit unseen = 0;
@@ -883,20 +891,51 @@ module sapphirine_moe_tb;
         over = {over, $sformatf(", expert %0d (%s words) %0d of %0d", expert, kind, span, bound)};
       if (!worst.exists(kind) || span > worst[kind])
         worst[kind] = span;
+      if (span > worst_any)
+        worst_any = span;
     end
 
     // FIGURES AND VERDICT
     // A failure can end the run at once, so every span and figure is printed before it.
     // A figure taken at a slower read-back carries its latency, since one in_dim may run at two.
     figure_suffix = (read_latency == 1) ? "" : $sformatf("_rb%0d", read_latency);
-    foreach (worst[name])
-      $display("FIGURE %s_span_%0d%s %0d", name, 32 * chunks, figure_suffix, worst[name]);
+    if (figure != "")
+      $display("FIGURE %s%s %0d", figure, figure_suffix, worst_any);
+    else
+      foreach (worst[name])
+        $display("FIGURE %s_span_%0d%s %0d", name, 32 * chunks, figure_suffix, worst[name]);
     if (unseen)
       fail("an expert's last activation beat was not seen, its span cannot be measured");
+    else if (figure != "") begin
+      if (over != "")
+        late_spans = {late_spans, $sformatf("\n  %s, rb_latency %0d%s", figure, read_latency, over)};
+    end
     else if (!worst.exists("first") || !worst.exists("second"))
       fail("second_rate needs experts of first and of second words after the first expert");
     else if (over != "")
       fail($sformatf("spans over C x P x n at the activation port, rb_latency %0d%s", read_latency, over));
+  endtask
+
+  // TURNS BETWEEN FIRST AND SECOND WORDS
+  // Each record runs at rb_latency 1 and at the bound for in_dim 512, or once at +rb_latency.
+  // Its figure is named after its word pattern and size, rotated where expert 1 mixes both kinds.
+  task automatic run_second_turns(int first_record);
+    int read_latency;
+    int latencies [$] = '{1, SECOND_RATE_512_LATENCY};
+    int unsigned cfg_word;
+    string pattern;
+    if ($value$plusargs("rb_latency=%d", read_latency))
+      latencies = '{read_latency};
+    late_spans = "";
+    for (int r = first_record; r < case_windows; r++) begin
+      cfg_word = rec_config(r);
+      pattern = (word_kind(r, 1) == "mixed") ? "rotated" : "paired";
+      foreach (latencies[i])
+        run_second_rate(r, latencies[i],
+                        $sformatf("%s_%0dx%0d_span", pattern, cfg_in_dim(cfg_word), cfg_out_dim(cfg_word)));
+    end
+    if (late_spans != "")
+      fail($sformatf("spans over C x P x n at the activation port%s", late_spans));
   endtask
 
   // END OF RUN
@@ -971,6 +1010,7 @@ module sapphirine_moe_tb;
       "reset_both":   run_reset("both");
       "padding":      run_padding();
       "refetch":      run_refetch();
+      "second_turns": run_second_turns(0);
       default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
