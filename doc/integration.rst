@@ -163,9 +163,9 @@ space is ``32 x 16 x Pmax`` words, 8,192 words (256 KiB) at ``ROWS = 8``.
   is then high whenever a read is outstanding and never depends on
   ``res_ready``. The buffer may therefore serve reads and writes in one
   pipeline, and it may stall reads behind writes.
-- The throughput figures hold while the buffer answers a read-back within
-  2 cycles from in_dim 512 on, 18 cycles from in_dim 1024 on and 41 cycles
-  at in_dim 2048, counted from the edge that accepts ``rb_req`` to the edge that can
+- The throughput figures hold for every window and pass count while the
+  buffer answers a read-back within 4 cycles from in_dim 512 on, 12 cycles
+  from in_dim 1024 on and 28 cycles at in_dim 2048, counted from the edge that accepts ``rb_req`` to the edge that can
   take ``rb_valid``.
 - ``res_final`` marks a word's final value. After ``res_last`` every slot
   below ``window`` holds its final value in each of its words.

@@ -303,10 +303,11 @@ high whenever a read is outstanding and never waits on ``res_ready``. The
 buffer must return read data in request order and must make a write visible
 to every read request accepted in a later cycle.
 
-The block holds up to eight second words waiting for their partials. The
-figures of the specification's "Throughput" section hold for experts of
-second words while the read-back latency, counted from the edge that
-accepts ``rb_req`` to the edge that can take ``rb_valid``, is at most:
+The block queues up to eight words while second words wait for their
+partials. The figures of the specification's "Throughput" section hold for
+every window and pass count while the read-back latency, counted from the
+edge that accepts ``rb_req`` to the edge that can take ``rb_valid``, is at
+most:
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +315,11 @@ accepts ``rb_req`` to the edge that can take ``rb_valid``, is at most:
    * - in_dim from
      - read-back latency
    * - 512
-     - 2 cycles
+     - 4 cycles
    * - 1024
-     - 18 cycles
+     - 12 cycles
    * - 2048
-     - 41 cycles
+     - 28 cycles
 
 A longer latency is legal but lowers throughput.
 

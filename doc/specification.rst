@@ -131,19 +131,22 @@ result port when ``C < 16`` (in_dim below 512). The busy bits then stall the
 chain, and the smallest case (in_dim 32, one token) is the drain
 back-pressure test.
 
-A ``second`` word also waits in one of eight pending entries for its
-partial to come back, for about 4 cycles plus the read-back latency. Its
-read goes out while partials of other addresses are still being written,
-and waits only for a partial of its own address that has not yet been
-accepted on ``res``. An expert of second words keeps ``C x P x n`` while the
-read-back answers within the latency given in the Interface specification,
-section "Read-back".
+A ``second`` word waits in an eight-entry result queue for its partial to
+come back, for about 4 cycles plus the read-back latency L. Its read goes
+out while partials of other addresses are still being written, and waits
+only for a partial of its own address that has not yet been accepted on
+``res``. Every product that arrives while a second word waits queues behind
+it, first words too, and a product goes straight to the port only while the
+queue is empty. The port therefore writes in product order at a fixed lag,
+and a turn of the product stream from ``first`` to ``second`` words costs
+no port cycle. This matters at in_dim 512, where the port is fully used and
+can't make up a cycle that it loses.
 
-At in_dim 512 the result port is fully used, so it can't make up a cycle
-that it loses. Where the product stream turns from ``first`` to ``second``
-words, the port waits about 4 cycles plus the read-back latency for the
-first sum, and these waits add up within a window. The stated latency at
-in_dim 512 holds for the four such turns of the workload run's window.
+Each entry is held for about ``4 + L`` cycles, so the queue passes
+``8 / (4 + L)`` words per cycle against the ``16 / C`` that a pass gives.
+Every expert therefore keeps ``C x P x n``, whatever the kind of its words
+and the number of passes, while ``L <= C / 2 - 4``. The Interface
+specification, section "Read-back", gives this bound for each in_dim.
 
 Between windows the block idles while the last pass drains (128 words
 through the combine), the next window's scores are routed and the first

@@ -14,7 +14,7 @@ queues, sequencer, combine and register block in a column at the west end.
 ![routed tile (runs/24): weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
 The design is **not signed off**. The RTL was frozen at runs/10 and changed
-since in the combine's pending second words (runs/22, runs/25) and to take
+since in the combine's pending second words (runs/22, runs/25, runs/26) and to take
 every port valid and ready off the data enables (runs/24).
 
 The tile is signed off. Rebuilt from an empty build folder on a new machine
@@ -46,7 +46,7 @@ names a later run.
 |---|---|---|---|
 | expert figure, 2048 x 2048, 8 tokens | at most 8,192 cycles | 8,192 | top bench `workload` |
 | window figure (workload) | recorded | 24,900 cycles | same run (runs/22) |
-| second-word rate | C x P x n from in_dim 512 | 128 at in_dim 512 (read-back latency 1 and 2), 256 at in_dim 1024 (latency 1 and 18), 512 at in_dim 2048 (latency 1 and 41); at in_dim 512 only the workload window's four first-to-second turns were run | top bench `workload`, runs/25 |
+| second-word rate | C x P x n from in_dim 512 | every expert of every window run at C x P x n: in_dim 512 at read-back latency 1 and 4 (workload window, two rotated windows of one and two passes, a paired two-pass window), 1024 at 1 and 12, 2048 at 1 and 28; a latency sweep holds to 4 at in_dim 512, 12 at 1024 and 28 at 2048 at 2 and 16 passes | top bench `workload`, runs/26 |
 | scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile: +427.1 ps setup at SS on its 3 ns share, hold +990.2 ps at FF (sign-off); top, on its tree stage estimate: farthest tile pin at 4.39 ns against 6.97 ns, cfg_clk flops +6,726.6 ps against one shift period, no routed top timed | runs/23 |
 | core clock, tile | 1.0 GHz at SS | setup +17.8 ps at SS, hold +3.0 ps at FF, SIGNOFF PASS | runs/24 |
 | core clock, top | 1.0 GHz at SS | setup -0.5 ps at placement, +2.0 ps after the tree stage and +10.5 ps at global route, hold +5.1 ps (runs/25); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/25, runs/16 |
@@ -76,9 +76,12 @@ Closed:
   second words with one shared adder (runs/22). The second takes every port
   valid and ready off the 256-bit data enables (runs/24). The third gives
   the combine eight pending entries, reads at allocation and a read wait
-  on its own address only, and the workload run measures the second-word
-  rate at in_dim 512, 1024 and 2048, each at read-back latency 1 and at the
-  stated bound (runs/25).
+  on its own address only (runs/25). The fourth queues every product in
+  order behind a waiting second word, so that a turn from first to second
+  words costs no result port cycle at in_dim 512, and the workload run
+  measures the second-word rate at in_dim 512, 1024 and 2048 and in three
+  windows that turn at every token, each at read-back latency 1 and at the
+  stated bound (runs/26).
 - Scan: flops are swapped at the floorplan and stitched after the tree into
   4 tile chains and the top's chains 8 and 9; chains 0 to 7 run through the
   tiles and end on a clk flop beside their scan output. The scan shift
