@@ -84,3 +84,56 @@ Function checks on 9bef775 (`signoff run --only`):
 - top synthesis: 50,400 cells without the tiles (48,968 on 43a59b3), within
   the size check's 51,000. Folding the queue's input select into one shared
   select before the entries took it from 50,922 to 50,400.
+
+Layout
+------
+
+The tile was rebuilt from synthesis to GDS at 8 threads on the RTL and
+scripts of runs/24 (`make tile-final`, 1 hour 43 minutes). The flow's own
+final report gives setup +10.5 ps at SS and hold +2.3 ps at FF. The
+sign-off run of this rebuilt tile was started at the end of this run and
+is reported below if it ended.
+
+The top on 9bef775 and that tile (`make top-final`, 4 threads for
+placement and 12 for the later stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 50,400 cells without the tiles
+   * - placement (481 s)
+     - setup -1.9 ps, 52,693 cells, 50,261 of them in the column
+   * - tree stage (325 s)
+     - setup -103.8 ps before repair, +2.8 ps after (53 cells resized,
+       230 buffers); hold -89.7 ps on `rb_data` into `u_result.rb_word`
+       before repair, +4.2 ps after, with 2,100 hold buffers
+   * - route stage, global route (7.8 minutes)
+     - no overflow, 676,741 um
+   * - route stage, design repair
+     - stopped in its first pass: ``[ERROR GRT-0183] Net net4018: heap
+       underflow during 3D maze routing``
+
+net4018 runs from a repeater in the column (`wire4019`, at 100.6 um,
+141.75 um) to a repeater that the placer put at the west mouth of the
+centre channel (`wire4018`, at 108.81 um, 103.14 um), between the west
+ends of tiles 0 and 8, which drives `act_in_data[227]` of tile 8. Two
+trial runs of the stage's first steps from the same tree stage database
+did not give a way through, and neither was made part of the flow:
+
+- global route without ``-resistance_aware`` passed the design repair, but
+  setup stood at -166.8 ps after it, under the stage's -40 ps floor, as in
+  runs/25 (-93.5 ps, with the reset spine on M2);
+- `wire4018` moved into the column and legalized (to 102.98 um, 102.87
+  um): the global route then ended with overflow (GRT-0116).
+
+The hold repair at the tree stage is new on this layout. In runs/25 the
+same stage ended at hold -2.3 ps on an input port. Its 2,100 buffers sit on
+the `rb_data` inputs of the read-back word register, which this change did
+not touch. The cause was not found in this run.
+
+Not run on this layout: the route stage's timing repair and detailed route,
+the repair stage, finish, the top's sign-off run (so `scan_en` in shift on
+extracted parasitics), flat timing and the project's top checks.

@@ -505,6 +505,26 @@ Runs
      - 0
      -
      - 154,245.8 with the tiles
+   * - 26 tile, rebuilt from synthesis
+     - 43a59b3
+     - tile
+     - GDS
+     - +10.5 (flow's final report)
+     - 0
+     - +2.3
+     - 0
+     -
+     -
+   * - 26 top, in-order result queue
+     - a0b4321
+     - top
+     - global route (design repair stopped, GRT-0183)
+     - +2.8 after the tree stage
+     - 0 after the tree stage
+     - +4.2 after the tree stage
+     - 0
+     -
+     - 8,065.6 without the tiles (placement)
 
 Timing is at SS with 5% derates, 30 ps setup and 8 ps hold uncertainty and
 ideal clocks up to run 05, and propagated clocks from run 06 on. Hold at FF

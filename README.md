@@ -9,7 +9,7 @@ to the output buffer. It is built as one tile (`moe_tile`, hardened once and
 placed 16 times in two rows) and a top (`sapphirine_moe`) with the router,
 queues, sequencer, combine and register block in a column at the west end.
 
-![top routed on the current RTL (runs/25): the west column and 16 tile abstracts](runs/pictures/top_routed.png)
+![top routed on the RTL of 1451161 (runs/25): the west column and 16 tile abstracts](runs/pictures/top_routed.png)
 
 ![routed tile (runs/24): weight store (north), trees, drain and chain slices, accumulators](runs/pictures/tile_routed.png)
 
@@ -25,13 +25,15 @@ run` in both modes says **SIGNOFF PASS moe_tile** (runs/24), with setup
 The top is not signed off. Its one whole sign-off run on a full layout
 (runs/16) was on an earlier combine and tile. Setup and hold were met
 there, but its detailed route had not converged, so the routing, DRC and LVS
-items failed on the router's leftovers. On the current RTL and the tile of
-runs/24, the top's placement ends at setup -0.5 ps, its tree stage at setup
-+2.0 ps, and its route stage's global route with no overflow at setup +10.5
-ps and hold +5.1 ps, and its detailed route ends with no violation and no
-antenna net (runs/25). The repair stage was running when this README was
-written, so finish and the top's sign-off run have not run on this
-layout. The outline is 908.55 x 205.2 um (186,434
+items failed on the router's leftovers. The last top layout whose detailed
+route finished is that of runs/25 (RTL of 1451161, route stage of
+3e9d44e), with no router violation and no antenna net. Its repair stage,
+finish and sign-off run did not run. On the current RTL (9bef775) the top
+places at setup -1.9 ps and ends its tree stage at setup +2.8 ps and hold
++4.2 ps. Its route stage stops in the design repair after a global route
+with no overflow, on a router error (GRT-0183) for one net into the centre
+channel (runs/26). The repair stage, finish, the top's sign-off run, flat
+timing and the project's top checks have not run on this RTL. The outline is 908.55 x 205.2 um (186,434
 um2), against the 877.014 um declared at the freeze. Every open item is listed in `signoff/pending`.
 
 ## Targets and measured figures
@@ -49,9 +51,9 @@ names a later run.
 | second-word rate | C x P x n from in_dim 512 | every expert of every window run at C x P x n: in_dim 512 at read-back latency 1 and 4 (workload window, two rotated windows of one and two passes, a paired two-pass window), 1024 at 1 and 12, 2048 at 1 and 28; a latency sweep holds to 4 at in_dim 512, 12 at 1024 and 28 at 2048 at 2 and 16 passes | top bench `workload`, runs/26 |
 | scan_en, shift | settled by the next edge after a change 1.0 to 1.5 ns after a clk edge | tile: +427.1 ps setup at SS on its 3 ns share, hold +990.2 ps at FF (sign-off); top, on its tree stage estimate: farthest tile pin at 4.39 ns against 6.97 ns, cfg_clk flops +6,726.6 ps against one shift period, no routed top timed | runs/23 |
 | core clock, tile | 1.0 GHz at SS | setup +17.8 ps at SS, hold +3.0 ps at FF, SIGNOFF PASS | runs/24 |
-| core clock, top | 1.0 GHz at SS | setup -0.5 ps at placement, +2.0 ps after the tree stage and +10.5 ps at global route, hold +5.1 ps (runs/25); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/25, runs/16 |
+| core clock, top | 1.0 GHz at SS | setup -1.9 ps at placement, +2.8 ps and hold +4.2 ps after the tree stage (runs/26, route stage stopped); on the RTL of 1451161 +10.5 ps and hold +5.1 ps at global route (runs/25); setup +10.3 ps at SS, hold +3.4 ps at FF in the sign-off run of runs/16 | runs/26, runs/25, runs/16 |
 | tile cells | 24,000 planned, 48,000 locked | 30,841 synthesized (runs/24), 34,375 routed (runs/23) | runs/24, runs/23 |
-| top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 48,968 synthesized, 51,380 placed | runs/25 |
+| top cells | 17,000 to 20,000 planned, 34,000 locked; sign-off's size check allows 1.5 times that synthesized (51,000) | 50,400 synthesized, 52,693 placed | runs/26 |
 | tile utilization | 58% (the utilization check's limit) | 57.96% routed | runs/23 |
 | SLVT share | at most 28% | tile 19.78%; top 20.47% | runs/23, runs/16 |
 | hold buffers | under 8% of cell area | tile 1.45%; top 1.46% | runs/23, runs/16 |
@@ -100,22 +102,20 @@ Closed:
 
 Open:
 
-- The top's layout on the current RTL and tile (runs/25). Placement, the
-  tree stage and the route stage's global route meet setup and hold, and
-  its detailed route ends with no violation (41.6 minutes). The repair
-  stage, finish and the top's sign-off run have not run on it, so the
-  routing, DRC and LVS shorts rows in `signoff/pending`, from the
-  unconverged route of runs/16, stand until they do.
-- Second-word rate at in_dim 512: each turn of the product stream from
-  first to second words costs the fully used result port about 4 cycles
-  plus the read-back latency, and these add up within a window. Only the
-  workload window (four turns) was run, which keeps C x P x n up to
-  latency 2 (runs/25).
+- The top's layout on the current RTL (runs/26). Placement and the tree
+  stage meet setup and hold, and the global route has no overflow, but the
+  design repair after it stops on GRT-0183 (heap underflow in the 3D maze
+  route) for a net from a column repeater to a repeater at the west mouth
+  of the centre channel. Without the resistance-aware global route the
+  repair passes, and setup is then -166.8 ps, under the stage's -40 ps
+  floor. The routing, DRC and LVS shorts rows in `signoff/pending`, from
+  the unconverged route of runs/16, stand until a sign-off run judges a
+  finished top.
 - scan_en at the top is timed only on the tree stage's placement
   estimate, where the farthest tile pin sees it at 4.39 ns against the
-  6.97 ns budget (runs/23). The top of runs/25 is routed, but its sign-off
-  run, which times scan_en in shift mode on extracted parasitics, has not
-  run on it.
+  6.97 ns budget (runs/23). No routed top has been timed by a sign-off
+  run, which times scan_en in shift mode on extracted parasitics at both
+  corners (runs/25 routed, runs/26 stopped at global route).
 - Flat insertion was 738.4 ps against the 595 ps cap, with 105.4 ps of
   skew, on the trunk before commit d87ea31 (runs/16). The 0.16 um trunk
   routed alone reaches the tile pins at 305.0 to 311.1 ps at SS (runs/20)
@@ -136,17 +136,21 @@ Open:
 - The top's `lvs` reports every tile row's n-well as having no tap at the
   row's middle (2,800 wells), which the tile's own run on its GDS does not.
   It stands as a `tool:` row (signoff 1.6d, runs/16 and runs/18).
-- Five of the top's mutants survive (3, 4, 8, 91 and 109) on the RTL of
-  runs/25, where the mutants check proves 23 equivalent and leaves 8,
-  proved equivalent on the RTL of runs/24, undecided. On the RTL of runs/23
-  each of 3, 4 and 91 was run in lock step beside the RTL over 265 bench
-  runs with no output difference. 109 takes the reset off the read-back
-  request slice, which also clears on the early reset copy, so only a
-  one-cycle rst_n pulse could show it. No test catches them (runs/23,
-  runs/25, `signoff/pending`).
+- Six of the top's mutants survive (3, 4, 5, 9, 91 and 108) on the RTL of
+  9bef775, where the check catches 26 of 30 and 18 of 20 control mutants
+  (runs/26). 3 rewrites a result queue entry's kind bit in the cycle of its
+  read-back answer, after the only reader of that bit has passed the entry.
+  On the RTL of runs/23 each of 4, 5 and 91 was run in lock step beside the
+  RTL over 265 bench runs with no output difference. 9 was proved
+  equivalent on the RTL of runs/24 and is undecided since. 108 takes the
+  reset off the read-back request slice, which also clears on the early
+  reset copy, so only a one-cycle rst_n pulse could show it. No test
+  catches them (`signoff/pending`).
 - `make signoff` has not run end to end from a clean checkout. The tile's
   part did (`make tile-final` and `make signoff-tile`, runs/23 and
-  runs/24); the top's part has reached its detailed route (runs/25).
+  runs/24), and the tile was rebuilt from an empty build folder again in
+  runs/26. The top's part reached its detailed route on the RTL of
+  1451161 (runs/25) and its global route on 9bef775 (runs/26).
 
 ## Using it
 
