@@ -90,9 +90,19 @@ Layout
 
 The tile was rebuilt from synthesis to GDS at 8 threads on the RTL and
 scripts of runs/24 (`make tile-final`, 1 hour 43 minutes). The flow's own
-final report gives setup +10.5 ps at SS and hold +2.3 ps at FF. The
-sign-off run of this rebuilt tile was started at the end of this run and
-is reported below if it ended.
+final report gives setup +10.5 ps at SS and hold +2.3 ps at FF. The whole
+sign-off run of the rebuilt tile (`signoff run signoff/moe_tile.toml -j 8`)
+ends with the same slacks:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 82 s
+   PASS  drc          3 of 3 items passed, 484 s
+   SIGNOFF PASS moe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The slacks differ from those of runs/24 (+17.8 ps and +3.0 ps) on the same
+RTL and scripts, which shows that the tile's flow does not repeat exactly
+across machines or sessions.
 
 The top on 9bef775 and that tile (`make top-final`, 4 threads for
 placement and 12 for the later stages):

@@ -508,8 +508,8 @@ Runs
    * - 26 tile, rebuilt from synthesis
      - 43a59b3
      - tile
-     - GDS
-     - +10.5 (flow's final report)
+     - sign-off (PASS)
+     - +10.5
      - 0
      - +2.3
      - 0

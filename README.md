@@ -20,7 +20,9 @@ every port valid and ready off the data enables (runs/24).
 The tile is signed off. Rebuilt from an empty build folder on a new machine
 (`make tile-final`, 2 hours 16 minutes at 8 threads), its whole `signoff
 run` in both modes says **SIGNOFF PASS moe_tile** (runs/24), with setup
-+17.8 ps at SS and hold +3.0 ps at FF.
++17.8 ps at SS and hold +3.0 ps at FF. Rebuilt again from an empty build
+folder (1 hour 43 minutes), it passes again with setup +10.5 ps and hold
++2.3 ps (runs/26).
 
 The top is not signed off. Its one whole sign-off run on a full layout
 (runs/16) was on an earlier combine and tile. Setup and hold were met
